@@ -20,7 +20,8 @@ define flow_eco_rules
 $(2)-eco: $(2)-final
 	$$(FLOW_STAGE) --stamp $$(FLOW_BUILD)/$(1)/stamps/eco \
 	  --inputs $$(call flow_results,$(1))/6_final.odb $$(call flow_results,$(1))/6_final.spef \
-	    $$(FLOW_ROOT)/flow/eco.tcl $$(FLOW_ROOT)/flow/eco.mk $$(call flow_constraints_of,$(1)) \
+	    $$(FLOW_ROOT)/flow/eco.tcl $$(FLOW_ROOT)/flow/eco_cells.tcl $$(FLOW_ROOT)/flow/eco.mk $$(call flow_constraints_of,$(1)) \
+	    $$(wildcard $$(FLOW_ROOT)/flow/eco/$(1).sdc) \
 	  --settings "$$($(3))" \
 	  --outputs $$(call flow_eco,$(1))/results/6_final.odb $$(call flow_eco,$(1))/results/6_final.gds \
 	    $$(call flow_eco,$(1))/results/6_final.spef \

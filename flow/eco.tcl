@@ -1,10 +1,14 @@
 # Timing repair after detailed routing
 
-# The repair only swaps cells between the kit's threshold-voltage flavours
+# The repair first swaps cells between the kit's threshold-voltage flavours
 # (R, L and SL), which share their footprint and pins, so every wire stays as
-# routed and the extracted parasitics stay valid. A first version inserted hold
-# buffers and routed the changed nets again, and its detailed routing did not
-# converge in three passes of 40 minutes each.
+# routed and the extracted parasitics stay valid. What the swaps cannot mend,
+# a few cells then do: a hold buffer ahead of each endpoint still short of
+# hold, and a stronger driver on each net still near the slew limit. Only
+# those cells are placed again, and only their nets are routed again, at most
+# ECO_CELL_LIMIT cells. A first version that inserted hundreds of hold buffers
+# and routed the changed nets again did not converge in three detailed routes
+# of 40 minutes each.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
@@ -21,6 +25,13 @@ foreach corner {slow fast} {
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
+
+# A level may add checks of sign-off modes that the flow's SDC does not time
+set eco_sdc $::env(FLOW_SCRIPTS)/eco/$::env(DESIGN_NAME).sdc
+if { [file exists $eco_sdc] } {
+  puts "eco: reading $eco_sdc"
+  source $eco_sdc
+}
 
 # Keep the constraints for the final report before the repair tightens the slew limit
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
@@ -208,8 +219,14 @@ for { set pass 0 } { $pass < 3 } { incr pass } {
 }
 puts "eco: [dict get $swaps setup] cells swapped faster for setup, [dict get $swaps hold] slower for hold,\
   [dict get $swaps slew] faster for slew"
+eco_report_slack "after the swaps"
+
+# Cell ECO, on what the swaps leave
+source $::env(FLOW_SCRIPTS)/eco_cells.tcl
+
 eco_report_slack "after repair"
 report_checks -path_delay max -format full -digits 1
+report_checks -path_delay min -format full -digits 1
 
 # Write the repaired layout for the final report
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

@@ -91,7 +91,7 @@ $(2)-orfs:
 endef
 
 .PHONY: link-synth link-floorplan link-place link-cts link-route link-final link-abstract link-orfs
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-orfs flow-pictures
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-orfs flow-pictures flow-final-pictures
 .PHONY: check-floorplan check-floorplan-link check-floorplan-top
 
 $(eval $(call flow_level_rules,rru_link,link))
@@ -174,3 +174,11 @@ flow-pictures:
 	  PICTURE_PNG=$(FLOW_ROOT)/runs/rru_link_place.png openroad -no_init -no_splash -exit $(FLOW_ROOT)/flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_ODB=$(call flow_results,rru_top)/3_place.odb PICTURE_PIXELS=3200 \
 	  PICTURE_PNG=$(FLOW_ROOT)/runs/rru_top_place.png openroad -no_init -no_splash -exit $(FLOW_ROOT)/flow/picture.tcl
+
+# Layout pictures of the final layouts; FINAL_TOP_ODB picks another top database
+FINAL_TOP_ODB ?= $(FLOW_BUILD)/rru_top/eco/results/6_final.odb
+flow-final-pictures:
+	QT_QPA_PLATFORM=offscreen PICTURE_ODB=$(FLOW_BUILD)/rru_link/eco/results/6_final.odb PICTURE_PIXELS=1200 \
+	  PICTURE_PNG=$(FLOW_ROOT)/runs/rru_link_final.png openroad -no_init -no_splash -exit $(FLOW_ROOT)/flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_ODB=$(FINAL_TOP_ODB) PICTURE_PIXELS=3200 \
+	  PICTURE_PNG=$(FLOW_ROOT)/runs/rru_top_final.png openroad -no_init -no_splash -exit $(FLOW_ROOT)/flow/picture.tcl
