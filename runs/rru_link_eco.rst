@@ -172,3 +172,102 @@ repair with the same swaps, and the next run, with one more check after each
 hold swap, read +7.19 ps. The cause was not found. The final report and
 sign-off time the written database in a fresh session, so their figures
 stand, but the script's own report after the repair is not trusted alone.
+
+Second repair: cell ECO on the same routed layout
+------------------------------------------------
+
+Sign-off of the first repair failed on two things that no threshold-voltage
+swap can mend: hold of the ring inputs in shift and capture (-5.3 ps, five
+``u_regs.u_node.capture_data`` flip-flops) and slew on the loads of
+``place5180``, ``place5011`` and ``place5201`` (16 pins up to 0.328 ns). The
+repair (``flow/eco.tcl``) now goes on with ``flow/eco_cells.tcl`` after its
+swaps, on the same routed database (``make link-eco``, routed layout of the
+flow of b26a908):
+
+- the repair also reads ``flow/eco/rru_link.sdc``, which adds the test modes'
+  budget of the ring inputs on ``scan_clk`` to the flow's ring clock budget,
+  so that it sees the sign-off's check (-5.47 ps before the repair);
+- a BUFx2 (R) ahead of each data pin still short of hold, where the setup
+  slack leaves room for it;
+- a BUFx6f halfway between the driver of each net with pins within 5% of the
+  slew limit and the centroid of those pins, driving them, kept only where
+  the worst setup slack does not fall;
+- only the new cells are legalised (every other cell locked), the changed
+  nets' wires are destroyed, and global and detailed routing lay them again
+  incrementally; then fill.
+
+Two tries came first, on a copy: driving the slow nets harder took
+``place5180`` from BUFx10 to BUFx16f in three steps and left its loads over
+the limit (the net has 86 pins over 19 by 28 um, and the bigger input loaded
+the net before it), and the resizer's ``repair_design`` found the three nets
+but changed nothing. The midpoint buffers replaced both.
+
+.. code-block:: text
+
+   eco: hold buffer eco_hold_07805 at u_regs.u_node.capture_data[7]$_DFF_P_/D
+   ... four more on capture_data[0], [6], [3] and [2]
+   eco: slew buffer eco_slew_57810 for 33 loads of place5180, worst setup 7.19 ps
+   eco: slew buffer eco_slew_67811 for 34 loads of place5011, worst setup 7.19 ps
+   eco: slew buffer eco_slew_77812 for 17 loads of place5201, worst setup 7.19 ps
+   eco: 8 cells added or resized, 16 nets to route again
+   [INFO DRT-0199]   Number of violations = 378.   (then 255, 256, 4, 2, 2, 0)
+   [INFO ANT-0002] Found 0 net violations.
+
+Detailed routing of the 16 nets went over the whole partition again: the
+stage took 45 minutes on 8 threads (while the top was routing), most of it in
+the seven passes that brought the router back to no violation. The final report of the repaired layout, with its own extraction:
+
+.. code-block:: text
+
+   slow  setup wns      6.5 ps  tns        0.0 ps  hold wns     15.8 ps
+   fast  setup wns    172.1 ps  tns        0.0 ps  hold wns      0.1 ps
+
+The LEF abstract written from it equals the previous one byte for byte; the
+Liberty views changed in their timing values.
+
+Sign-off of the second repair (``signoff run signoff/rru_link.toml -j 7
+--record``, after its two pending rows of hold and twelve of slew were
+dropped, since an earlier run of the same layout reported that nothing failed
+under them any more):
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 32 s
+   PASS  size         2 of 2 items passed, 48 s
+   PASS  structure    7 of 7 items passed, 52 s
+   PASS  grid         7 of 7 items passed, 54 s
+   PASS  design       14 of 14 items passed, 63 s
+   PASS  lvs          7 of 7 items passed, 182 s
+   PASS  equiv        6 of 6 items passed, 226 s
+   PASS  crossings    10 of 10 items passed, 275 s
+   PASS  macros       7 of 7 items passed, 476 s
+   PASS  electrical   25 of 25 items passed, 838 s
+   PASS  parasitics   3 of 3 items passed, 838 s
+   PASS  corners      17 of 17 items passed, 840 s
+   PASS  slack        72 of 72 items passed, 841 s
+   PASS  rtl          7 of 7 items passed, 1050 s
+   PASS  bench        13 of 13 items passed, 1131 s
+   PASS  coverage     3 of 3 items passed, 1208 s
+   PASS  routing      6 of 6 items passed, 1591 s
+   PASS  clocks       26 of 26 items passed, 1600 s
+   PASS  constrained  33 of 33 items passed, 1600 s
+   PASS  exceptions   3 of 3 items passed, 1600 s
+   PASS  sdc          39 of 39 items passed, 1602 s
+   PASS  power        4 of 4 items passed, 2168 s
+   PASS  drc          3 of 3 items passed, 2375 s
+   PASS  ir           2 of 2 items passed, 2416 s
+   PASS  gatesim      18 of 18 items passed, 2487 s
+   PASS  mutants      2 of 2 items passed, 4197 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS rru_link: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup slack +6.5 ps, hold slack +0.15 ps, 72.75 mW (``runs/signoff.csv``).
+The partition's scan simulation on this layout (``make scan-sim-link``):
+19 passed, 16 chains of 390 flip-flops.

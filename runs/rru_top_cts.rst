@@ -198,3 +198,86 @@ mean arrival that the port budgets count from. The repair ended 5.8 ps short
 of hold at the fast corner with 7.2% of the cell area in hold buffers, under
 the 8% limit but far above the second run's 1.6%. The fabric port's leaves
 and the gated tree's depth are the next things to change in the tree.
+
+Reading the third run at global route
+-------------------------------------
+
+The third run's database after global route (``5_1_grt.odb``, commit
+1e736ea) was read again in OpenROAD with global-route parasitics, to find
+what its repair had left. Its two setup misses come from one net:
+
+.. code-block:: text
+
+   -78.6 u_hazard.full_if_not$_SDFF_PN0_/D <- u_link1/done_slot[1]
+   -70.7 u_hazard.full_if_allocated$_SDFF_PN0_/D <- u_link1/done_slot[1]
+       15   44.3   55.7   28.7  932.5 ^ place7070/Y (BUFx6f_ASAP7_75t_L)
+       10    8.5  209.6  343.8 1276.3 v _20932_/Y (NOR2x1_ASAP7_75t_R)
+
+``place7070`` sits 116 um west of all 15 of its loads (net ``net7069``, 36.5
+fF of wire), which it reaches at 459 ps, over the 320 ps limit; the repair at
+global route had removed three buffers (RSZ-0059) after its design repair.
+Two scan lockup latches (``scan_lockup_8``, ``scan_lockup_7``) drive their
+hops to ``u_link0`` at 338 and 326 ps. ``u_link0/rst_n`` reads 722 ps at the
+slow corner: the partition's views give its pins no transition limit, so no
+repair saw it.
+
+The hold buffers, followed to the first pin that is no hold or port buffer:
+
+.. code-block:: text
+
+   HB 716 u_link0/link_rsp_data[*]
+   HB 687 u_link1/link_rsp_data[*]
+   HB 567 u_link3/link_rsp_data[*]
+   HB 453 u_link2/link_rsp_data[*]
+   HB 65 u_queue_low.u_macro
+   HB 8 u_fabric_port.capture_valid
+   HB 7 u_fabric_port.capture_data\[123\]
+
+So 2,423 of the 3,907 hold buffers sit on the link response pins of the
+partitions, about five a bit. Their view asks for 88 ps of hold after the
+``clk`` pin at the fast corner, and the port budget counts from the top's
+registers' mean arrival. The clock balance had matched the partitions to the
+top's registers at the slow corner, where the partition's view gives 224.6 ps
+of insertion delay; at the fast corner the view gives 140 ps, 62% of it,
+against about 52% for the top's own tree, so the partitions' flip-flops come
+later than the top's there:
+
+.. code-block:: text
+
+   MED ungated    SS   710.0 FF   367.0
+   MED gated      SS   700.7 FF   354.9
+   MED u_link0    SS   483.1 FF   265.0   (clk pin; add 224.6 and 140.0)
+
+The two hold misses left, at the ``cli_rsp_ready`` pins of ``u_link0`` and
+``u_link1`` (-14.9 and -11.0 ps), have 26.8 and 30.7 ps of setup: the ready
+input drives the load enable of the partition's output stage, and its window
+between the two corners is nearly closed.
+
+Fourth run, stopped at global route
+-----------------------------------
+
+A fourth run, in a separate checkout that was not committed, tried three
+changes together: the partitions balanced 60 ps ahead of the top's registers
+at the slow corner (about 40 ps at the fast one), a transition limit of 320 ps
+on every pin in the top's SDC, and the setup repairs kept from removing
+buffers (``SKIP_BUFFER_REMOVAL``), with one more slew repair after the repair
+at global route. After the tree it had fewer hold buffers, but setup failed on
+every ``cli_rsp_ready`` pin:
+
+.. code-block:: text
+
+   clock_balance: func     partition u_link2      1 sinks, median   706.3 ps   (60 ps lead included)
+   clock_balance: func     ungated             2471 sinks, median   707.2 ps
+   final |       0 |      23 |        3 |      0 |     0 |    +0.0% |  -63.250 |     -238.7 |     -238.7 |      4 | u_link2/cli_rsp_ready
+   [INFO RSZ-0032] Inserted 2966 hold buffers.
+   hold buffers 2966 (216.2 um2, 6.4% of cell area)
+
+At global route the setup repair ended at -186.7 ps on ``u_link2/cli_rsp_ready``
+with nine endpoints failing, and the run was stopped there. The path shows why:
+the port budget of ``cli2_rsp_ready`` counts from the register nearest the
+top's mean arrival, ``u_dispatch.g_stage[3].u_stage.out_data[112]``, at
+821 ps at the slow corner, late in the top's tree, while the partition's
+``clk`` pin came at 374 ps. A lead of the partitions moves setup margin of
+every port path into them into hold margin nearly one for one, and the ready
+inputs have no margin to give. The lead was dropped; the transition limit and
+the kept buffers were not tried alone.

@@ -83,8 +83,53 @@ shorts:
    Short                1      1
    eolKeepOut           3      0
 
-The router was still iterating on them when this revision was written, so the
-top has no final layout, GDS or sign-off run in it.
+The router was still iterating on them when that revision was written.
+
+Detailed route to the end
+-------------------------
+
+The next session found the global route of the third run in the build folder
+and started detailed routing from it again (``do-5_2_route`` on 8 threads,
+same database and settings). The first attempt was killed by the kernel's
+out-of-memory killer after an hour, at its fourth pass: three forgotten
+OpenROAD sessions of an ECO trial (13 GB each) were still running beside the
+router's 19 GB. The second attempt ran alone beside the partition's sign-off
+and ended after 28 passes in 1 h 46 min, with no violation:
+
+.. code-block:: text
+
+   pass  0 10498    pass  1 1784    pass  2 1371    pass  3 202    pass  4 31
+   pass  5 27       pass  6 26      pass  7 26      pass  8 3      (stubborn tiles)
+   passes 9 to 26: 3, 11, 2, 2, 2, 2, 3, 2, 2, 2, 1, 1, 1, 1, 1, 1
+   [INFO DRT-0195] Start 27th stubborn tiles iteration.
+   [INFO DRT-0199]   Number of violations = 0.
+   Elapsed time: 1:46:13[h:]min:sec. ... Peak memory: 26698700KB.
+
+Each stubborn-tiles pass at 26 violations took about 20 minutes; the later
+ones about one. Fill and the final report followed (``make -o top-route
+top-final``; the route stage was run through ``top-orfs`` from the saved
+global route, so its stamp was not written). The first GDS merge stopped,
+because the top's configuration did not name the partition's layout:
+
+.. code-block:: text
+
+   [ERROR] LEF Cell 'rru_link' has no matching GDS/OAS cell. Cell will be empty.
+
+``flow/rru_top/config.mk`` now adds the partition's repaired layout to
+``ADDITIONAL_GDS``. The final report, which reads the partition's views as they
+are now (written from its second repair, ``runs/rru_link_eco.rst``), while the
+top was placed and repaired on the views of its first repair:
+
+.. code-block:: text
+
+   rru_top at 6_final
+   slow  setup wns    -80.9 ps  tns     -154.7 ps  hold wns     -8.6 ps
+   fast  setup wns    223.6 ps  tns        0.0 ps  hold wns    -20.5 ps
+   cells 71575 (12436.3 um2), taps 4070, macros 6 (61783.8 um2)
+
+(The cell count of the final report includes the fill cells, so its hold
+buffer share is not the project's figure; ``scripts/checks/vt_hold.py`` gives
+that.)
 
 Next steps
 ----------

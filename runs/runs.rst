@@ -241,3 +241,43 @@ extracted parasitics at 6_final.
      - 26 (router, after 7 passes)
      - not recorded
      - ``rru_top_route.rst``
+   * - ``rru_top``
+     - not committed (fourth run: partitions 60 ps ahead, transition limit, kept buffers)
+     - 4_cts
+     - -63.3 ps
+     - -236.6 ps
+     - +2.3 ps
+     - not routed
+     - not routed
+     - hold buffers 2,966, 216.2 um2 (6.4%)
+     - ``rru_top_cts.rst``
+   * - ``rru_top``
+     - not committed (fourth run)
+     - 5_1_grt, stopped in the repair
+     - -186.7 ps (repair's own figure)
+     - -972.8 ps
+     - not reached
+     - not recorded
+     - not routed
+     - not recorded
+     - ``rru_top_cts.rst``
+   * - ``rru_link``
+     - 52647b1 (routed layout of the flow of b26a908)
+     - eco (swaps and cell ECO on 6_final)
+     - +6.5 ps
+     - 0
+     - +0.1 ps
+     - 0
+     - 0 (router), DRC pass at sign-off
+     - 5 hold and 3 slew buffers added
+     - ``rru_link_eco.rst``
+   * - ``rru_top``
+     - 1e736ea, global route of the third run
+     - 6_final
+     - -80.9 ps
+     - -154.7 ps
+     - -20.5 ps (-8.6 ps at the slow corner)
+     - 0
+     - 0 (router, after 28 passes)
+     - hold buffers 3,907, 284.8 um2
+     - ``rru_top_route.rst``

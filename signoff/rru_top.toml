@@ -79,6 +79,13 @@ modes = ["func", "bist"]
 reason = "each partition takes the raw resets into its own rru_reset_sync, whose structure its own run proves"
 
 [[crossing]]
+scheme = "other"
+from = ["scan_lockup_*", "u_link*.scan_out*"]
+to = ["u_link*.scan_in*"]
+modes = ["func", "bist"]
+reason = "scan hops into a partition chain whose first flip-flop is on the ring clock: in func and bist scan_en is low, so that flip-flop takes its functional input and the hop carries no data; the partition's scan simulation checks that each scan_in pin reaches one SI pin and nothing else"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func", "bist"]

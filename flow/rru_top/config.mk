@@ -12,6 +12,9 @@ export VERILOG_FILES ?= $(PROJECT_ROOT)/rtl/rru_pkg.sv $(filter-out %/rru_pkg.sv
 export SDC_FILE ?= $(PROJECT_ROOT)/constraints/rru_top.sdc
 export ADDITIONAL_LEFS += $(MACRO_LEF) $(LINK_VIEWS)/rru_link.lef
 export ADDITIONAL_LIBS += $(MACRO_LIB) $(LINK_VIEWS)/rru_link_slow.lib
+# The partition's layout, merged into the top's GDS: its repaired final layout
+export LINK_GDS ?= $(LINK_VIEWS)/../eco/results/6_final.gds
+export ADDITIONAL_GDS += $(LINK_GDS)
 export SLOW_BLOCK_LIBS = $(LINK_VIEWS)/rru_link_slow.lib
 export FAST_BLOCK_LIBS = $(LINK_VIEWS)/rru_link_fast.lib
 

@@ -10,20 +10,21 @@ register-file macros, staggered-clock scan, clock gating and memory BIST.
 
 ![rru_top after placement, with the partitions as blocks](runs/rru_top_place.png)
 
-**The design is not signed off.** Both levels are built at full size. The
-partition is routed and repaired after routing, and its sign-off fails on two
-checks (slew on the loads of three buffers, and 5.3 ps of hold on its ring
-inputs in test mode); power and IR, which ended in error in the recorded run
-on a loaded machine, pass in a run of their own. The top is routed globally but its detailed route had not finished, so it
-has no final layout or sign-off run yet (see [Status](#status)). Every
-open item is in `signoff/pending`.
+**The partition `rru_link` is signed off; the top is not.** The partition's
+sign-off passes (`SIGNOFF PASS rru_link: 28 passed`, commit 52647b1) on its
+routed layout after the post-route repair, which added five hold and three
+slew buffers (`runs/rru_link_eco.rst`). The top is routed with no router
+violation and has a GDS, but its timing fails and its sign-off run is not
+complete in this revision (see [Status](#status)). Every open item is in
+`signoff/pending`.
 
 ## Targets and results
 
 Figures from the flow are estimates, because the register-file macro has only
 a typical view, which the constraints derate by 10%. Sign-off figures on the
 partition come from `signoff run signoff/rru_link.toml --record` on its
-repaired layout (`build/flow/rru_link/eco`, flow of b26a908).
+repaired layout (`build/flow/rru_link/eco`, `make link-eco` at 52647b1 on the
+routed layout of the flow of b26a908).
 
 | Target | Limit | rru_link | rru_top | Run |
 | --- | --- | --- | --- | --- |
@@ -32,13 +33,13 @@ repaired layout (`build/flow/rru_link/eco`, flow of b26a908).
 | Mutants caught (all, control) | 85% and 70% | 30 of 30, 20 of 20 | 28 of 30, 20 of 20 | partition: the recorded run; top: `make ci` on a clean clone of 1e736ea; survivors in `doc/verification.rst` |
 | Line and branch coverage | 90% | 100%, 100% | 100%, 100% | same runs; coverage is part of `make ci` |
 | Synthesized cells | 50,000 and 32,000 ceilings | 29,669 | 14,914 own | sign-off `size`; `runs/synthesis.rst` |
-| Setup slack, slow corner (sign-off) | 0 | +7.2 ps | -78.6 ps at global route (flow report) | partition: repaired layout; top: `runs/rru_top_route.rst` |
-| Hold slack, fast corner (sign-off) | 0 | pass in func and bist; -5.3 ps in shift and capture (ring inputs) | -14.9 ps at global route (flow report) | same |
-| Slew at every pin (sign-off) | 0.32 ns | 16 pins up to 0.328 ns at SS | not run | same |
-| Router violations, global route overflow | 0 | 0, 0 | 26 after seven passes (unfinished), 0 | `runs/runs.rst` |
+| Setup slack, slow corner (sign-off) | 0 | +6.5 ps | -80.9 ps on the routed layout before its repair (flow report) | partition: repaired layout; top: `runs/rru_top_route.rst` |
+| Hold slack, fast corner (sign-off) | 0 | +0.15 ps, every mode | -20.5 ps on the routed layout before its repair (flow report) | same |
+| Slew at every pin (sign-off) | 0.32 ns | pass | not run | same |
+| Router violations, global route overflow | 0 | 0, 0 | 0 after 28 passes, 0 | `runs/runs.rst` |
 | DRC, LVS (sign-off) | clean | pass, pass | not run | partition: repaired layout |
 | Gate-level bench, equivalence, crossings (sign-off) | pass | pass, pass, pass | not run on the final top | same |
-| Static IR, partition at 1.0 x (sign-off) | 0.5% | 0.38% VDD, 0.38% VSS | | `--only power,ir --record` on the repaired layout (72.75 mW); `runs/rru_link_grid.rst` |
+| Static IR, partition at 1.0 x (sign-off) | 0.5% | pass (72.75 mW) | | the recorded run; `runs/rru_link_grid.rst` |
 | Hold buffers | under 8% of cell area | 3.50% (2,279) | 7.2% after the tree, 8.4% at global route (flow reports) | partition: `scripts/checks/vt_hold.py` on its repaired layout |
 | SLVT cells | at most 25% | 5.1% | 6.1% at global route (flow report) | same |
 | Partition outline | 2:1 at 52% | 174.96 x 87.48 um, 48.0% routed | | sign-off `placement` figures |
@@ -109,29 +110,22 @@ What is closed:
 - The testbench passes on the RTL at both levels, with coverage and mutants
   above their bars, and on the partition's synthesized and final netlists.
 - The partition: placed, clock tree, routed with no overflow and no router
-  violation, repaired after routing by threshold-voltage swaps
+  violation, repaired after routing by threshold-voltage swaps and a cell ECO
   (`runs/rru_link_eco.rst`), GDS, and LEF and Liberty views at three corners,
-  each from a session of its own. Its sign-off passes setup, hold in func and
-  bist, IR (0.38%), DRC, LVS, equivalence, crossings, gate-level simulation,
-  clocks and routing. Its 16 scan chains shift on the final netlist.
+  each from a session of its own. **Its sign-off passes** (28 checks, setup
+  +6.5 ps, hold +0.15 ps). Its 16 scan chains shift on the final netlist.
 - The top's clock balance and chain order by clock arrival
   (`runs/rru_top_cts.rst`), and its wider region, which routes globally with
-  no overflow.
+  no overflow and in detail with no router violation (`runs/rru_top_route.rst`).
 
 What is open (each stands in `signoff/pending` where a check fails):
 
-- The partition's slew on the loads of three placement buffers (16 pins, up
-  to 0.328 ns against 0.32) and its hold in shift and capture on the ring
-  inputs (-5.3 ps, 5 endpoints). Both need a change before routing
-  (a slew margin in repair, and the test-mode reference of the ring inputs in
-  the flow's constraints), so the partition must be routed again.
-- The top has no final layout in this revision. It routes globally with no
-  overflow on its wider region, but its repair at global route left setup at
-  -78.6 ps and hold at -14.9 ps, with hold buffers at 8.4% of its cell area
-  (over 8%), and its detailed route was at 26 violations (M2 and M3 spacing)
-  after seven passes when this revision was written (`runs/rru_top_route.rst`).
-  The top's sign-off, its scan simulation and the project's scripts that
-  need both levels (IR at 1.25 x and in shift, flat timing, final floorplan)
-  have therefore not run on it.
+- The top's timing: on its routed layout before the post-route repair, the
+  flow's final report reads -80.9 ps of setup and -20.5 ps of hold
+  (`runs/rru_top_route.rst`). The top was placed and repaired on the views of
+  the partition's first repair, and is timed on those of its second.
+  Its sign-off, its scan simulation and the project's scripts that need both
+  levels (IR at 1.25 x and in shift, flat timing, final floorplan) are rows in
+  `signoff/pending` until they have run on its final layout.
 - The top's gate-level runs with the partitions as RTL fire the tag file's
   port-use assertion before the first reset (`doc/verification.rst`).
