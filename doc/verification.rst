@@ -301,6 +301,21 @@ instances of a flattened level. A netlist that names the macro otherwise
 would let the BIST run's fault go unnoticed, and the run then fails on a
 missing fail map bit.
 
+The project's IR script (``scripts/checks/ir_scaled.py``) and sign-off's ir
+check disagree on the routed top: the script reads the top's own drop at
+1.82% at 1.0 x and the partition's power at 47.2 mW at 1.25 x, where
+sign-off reads 3.78% inside ``u_link0`` and 72.75 mW for the partition at
+1.0 x. The cause was not found, so the script's pass of the summed 3% limit
+is not taken as closure.
+
+Sign-off's rtl check on the routed top finds one register,
+``u_regs.g_sync[22].u_sync.first_stage``, whose next state differs from the
+RTL. It has not been read yet.
+
+The post-route repair's retry after a pin without access point (DRT-1231,
+``flow/eco_cells.tcl``) was written after the top's repair stopped on one and
+has not run.
+
 Vector files
 ------------
 

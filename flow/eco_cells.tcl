@@ -216,7 +216,31 @@ if { [llength $eco_cells] > 0 } {
   append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
   append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
   append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-  detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt -verbose 1 {*}$route_args
+  # The router can stop on a pin that it finds no access point for, on a net
+  # that the ECO did not touch (DRT-1231, seen on the top). Drop that net's
+  # wires too and route again, at most three times. This retry has not yet
+  # run to its end on a design.
+  for { set attempt 1 } { 1 } { incr attempt } {
+    utl::teeStringBegin
+    set failed [catch {
+      detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt -verbose 1 {*}$route_args
+    } message]
+    set log "[utl::teeStringEnd]\n$message"
+    if { !$failed } {
+      break
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+    if { $attempt >= 3 || [llength $pins] == 0 } {
+      utl::error FLW 963 "eco: detailed routing failed: $message"
+    }
+    foreach {line pin} $pins {
+      set net [[sta::sta_to_db_pin [get_pins $pin]] getNet]
+      puts "eco: pin $pin has no access point, routing [$net getName] again"
+      if { [$net getWire] ne "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
   check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
   if { ![design_is_routed] } {
     utl::error FLW 961 "eco: the design has unrouted nets after the ECO's detailed route"

@@ -131,12 +131,43 @@ top was placed and repaired on the views of its first repair:
 buffer share is not the project's figure; ``scripts/checks/vt_hold.py`` gives
 that.)
 
+Post-route repair, stopped in its detailed route
+------------------------------------------------
+
+``make -o top-final top-eco`` (flow of 52647b1) ran the threshold-voltage
+swaps and the cell ECO on the routed top. The swaps took setup from -80.9 to
+-7.6 ps and hold from -9.4 to -7.7 ps in the repair's own reading (flow SDC,
+the final report's extraction); the cell ECO added 12 hold buffers (at the
+queue macro's write data and four ring synchronizers) and 26 slew buffers
+(the scan lockup latches' long hops, and nets of placement and wire buffers),
+and left the hold at ``u_link0/cli_rsp_ready`` for its setup and the slew on
+nets driven by the partitions' output pins, which it does not buffer:
+
+.. code-block:: text
+
+   eco: 120 cells swapped faster for setup, 114 slower for hold, 27 faster for slew
+   worst slack max -7.59
+   worst slack min -7.73
+   eco: hold at u_link0/cli_rsp_ready left for setup, -7.732148 ps
+   eco: slew at 23 loads of u_link1 left
+   eco: 38 cells added or resized, 72 nets to route again
+   [INFO DRT-0199]   Number of violations = 2141.
+   [INFO DRT-0199]   Number of violations = 435.
+   [ERROR DRT-1231] Pin u_hazard.g_slot\[17\].block\[8\]$_DFF_P_/SE does not have access point
+   Error: eco.tcl, 225 DRT-1231
+
+The router stopped in its third pass, about 50 minutes in, on a pin of a net
+that the ECO had not touched. ``flow/eco_cells.tcl`` now destroys the wires of
+such a net and routes again, up to three times; that retry has not yet run.
+The top therefore has no repaired layout in this revision, and its sign-off
+ran on ``6_final`` (``runs/rru_top_signoff.rst``).
+
 Next steps
 ----------
 
-- Reach the detailed route with timing met: the hold buffers at the top are
-  over their limit, so the tree's gated branch and the fabric port's leaves
-  (``runs/rru_top_cts.rst``) must come closer to the other registers before
-  the repair.
-- Read the hold check at ``u_link0/cli_rsp_ready`` against the partition's
-  view, whose input hold figures carry the partition's own insertion delay.
+- Route the top again on the partition's corrected LEF (``flow/abstract_lef.py``
+  keeps the partition's M6 wires along its north edge), which the top's LVS
+  shorts call for, and then repair it after routing.
+- Budget the partitions' inputs in shift and capture from the partitions'
+  own clock arrival, and give the flow's SDC the same budget, so that hold
+  repair sees those paths (``runs/rru_top_signoff.rst``).

@@ -281,3 +281,13 @@ extracted parasitics at 6_final.
      - 0 (router, after 28 passes)
      - hold buffers 3,907, 284.8 um2
      - ``rru_top_route.rst``
+   * - ``rru_top``
+     - 52647b1 (repair script), on the 6_final above
+     - eco, stopped in detailed routing (DRT-1231)
+     - -7.6 ps (repair's own reading after its swaps)
+     - not reported
+     - -7.7 ps (same)
+     - 0
+     - 2141, then 435 after two passes
+     - 12 hold and 26 slew buffers added
+     - ``rru_top_route.rst``

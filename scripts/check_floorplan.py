@@ -96,6 +96,9 @@ def check_utilization(check, block, settings, area):
         size = microns(block, master.getWidth()) * microns(block, master.getHeight())
         if master.getName() == settings.get("partition"):
             continue
+        # Fill cells on a finished layout are no utilization
+        if master.getType() == "CORE_SPACER":
+            continue
         if area is not None:
             bounds = box(block, inst.getBBox())
             centre_x = (bounds[0] + bounds[2]) / 2

@@ -49,7 +49,11 @@ def kit_libs(corner):
 
 
 def stage_file(level, stage, suffix):
-    """A level's database or parasitics of a flow stage; stage eco is the repaired final layout."""
+    """A level's database or parasitics of a flow stage; stage eco is the repaired final layout.
+
+    CHECK_STAGE_RRU_TOP or CHECK_STAGE_RRU_LINK in the environment picks another stage for that
+    level alone, for a check of two levels that have not reached the same stage."""
+    stage = os.environ.get(f"CHECK_STAGE_{level.upper()}", stage)
     if stage == "eco":
         return FLOW / level / "eco/results" / f"6_final.{suffix}"
     return FLOW / level / "results" / f"{stage}.{suffix}"

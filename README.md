@@ -8,15 +8,17 @@ slow corner, as four hardened `rru_link` partitions under an `rru_top` that
 holds the request queue, the atomic hazard match and the dispatch, with 34
 register-file macros, staggered-clock scan, clock gating and memory BIST.
 
-![rru_top after placement, with the partitions as blocks](runs/rru_top_place.png)
+![rru_top routed, with the four partitions as blocks and the request buses over them](runs/rru_top_final.png)
 
 **The partition `rru_link` is signed off; the top is not.** The partition's
 sign-off passes (`SIGNOFF PASS rru_link: 28 passed`, commit 52647b1) on its
 routed layout after the post-route repair, which added five hold and three
 slew buffers (`runs/rru_link_eco.rst`). The top is routed with no router
-violation and has a GDS, but its timing fails and its sign-off run is not
-complete in this revision (see [Status](#status)). Every open item is in
-`signoff/pending`.
+violation and has a GDS with the partitions merged in, but its sign-off on
+that layout fails on slack, slew, LVS, IR, port skew, equivalence,
+crossings and gate-level simulation (`runs/rru_top_signoff.rst`), and its
+post-route repair stopped in detailed routing (see [Status](#status)).
+Every open item is in `signoff/pending`.
 
 ## Targets and results
 
@@ -33,18 +35,20 @@ routed layout of the flow of b26a908).
 | Mutants caught (all, control) | 85% and 70% | 30 of 30, 20 of 20 | 28 of 30, 20 of 20 | partition: the recorded run; top: `make ci` on a clean clone of 1e736ea; survivors in `doc/verification.rst` |
 | Line and branch coverage | 90% | 100%, 100% | 100%, 100% | same runs; coverage is part of `make ci` |
 | Synthesized cells | 50,000 and 32,000 ceilings | 29,669 | 14,914 own | sign-off `size`; `runs/synthesis.rst` |
-| Setup slack, slow corner (sign-off) | 0 | +6.5 ps | -80.9 ps on the routed layout before its repair (flow report) | partition: repaired layout; top: `runs/rru_top_route.rst` |
-| Hold slack, fast corner (sign-off) | 0 | +0.15 ps, every mode | -20.5 ps on the routed layout before its repair (flow report) | same |
-| Slew at every pin (sign-off) | 0.32 ns | pass | not run | same |
+| Setup slack, slow corner (sign-off) | 0 | +6.5 ps | -138 ps (six scan inputs in func) | partition: the recorded run; top: sign-off of its routed layout before repair, `runs/rru_top_signoff.rst` |
+| Hold slack, fast corner (sign-off) | 0 | +0.15 ps, every mode | -9.3 ps in func; -310 ps in shift and capture (partition inputs) | same |
+| Slew at every pin (sign-off) | 0.32 ns | pass | 15 pins up to 0.398 ns; 6 lockup latches over their load | same |
 | Router violations, global route overflow | 0 | 0, 0 | 0 after 28 passes, 0 | `runs/runs.rst` |
-| DRC, LVS (sign-off) | clean | pass, pass | not run | partition: repaired layout |
-| Gate-level bench, equivalence, crossings (sign-off) | pass | pass, pass, pass | not run on the final top | same |
-| Static IR, partition at 1.0 x (sign-off) | 0.5% | pass (72.75 mW) | | the recorded run; `runs/rru_link_grid.rst` |
-| Hold buffers | under 8% of cell area | 3.50% (2,279) | 7.2% after the tree, 8.4% at global route (flow reports) | partition: `scripts/checks/vt_hold.py` on its repaired layout |
-| SLVT cells | at most 25% | 5.1% | 6.1% at global route (flow report) | same |
-| Partition outline | 2:1 at 52% | 174.96 x 87.48 um, 48.0% routed | | sign-off `placement` figures |
+| DRC, LVS (sign-off) | clean | pass, pass | see `runs/rru_top_signoff.rst`; LVS: 8 shorts | same |
+| Gate-level bench, equivalence, crossings (sign-off) | pass | pass, pass, pass | fail (tag file assertion before reset), fail (partition scan pins), pass once the scan hops were listed (`--only crossings`) | same |
+| Static IR at 1.0 x (sign-off) | 0.5% and 1.9% | pass (72.75 mW) | 3.78% VDD, 3.99% VSS, inside `u_link0` | partition: the recorded run; top: as above |
+| Static IR at 1.25 x and in shift, summed (own script) | 3% | | 2.78% and 1.62% (VDD), 2.81% and 1.67% (VSS); disagrees with sign-off, see Status | `make check-ir`, same stages |
+| Hold buffers | under 8% of cell area | 3.49% (2,279) | 8.43% (3,907) | `scripts/checks/vt_hold.py` on the partition's repaired and the top's routed layout |
+| SLVT cells | at most 25% | 5.1% | 6.1% | same |
+| Partition outline, utilization | 2:1 at 52% | 174.96 x 87.48 um, 48.0% of the core on the final layout | 41.1% of the top's region | sign-off `placement`; `scripts/check_floorplan.py` on the final layouts |
 | Channels between partitions | at most 10 um | | 8.208 um | `runs/rru_top_place.rst` |
-| Scan shift, 16 chains | every chain | 16 of 16 on the routed partition | not run on the final top | `make scan-sim-link` |
+| Scan shift, 16 chains | every chain | 16 of 16 on the repaired partition | 16 of 16 through all five levels, on the routed top | `make scan-sim-link`, `make scan-sim-top` (22 passed) |
+| Flat timing across the hierarchy (own script) | 0 | | func SS setup -198.9 ps, hold -9.4 ps at FF | `make check-flat-timing`, same stages |
 | Four-state reset simulation | no unknown control output | pass | pass | `make reset-sim` (60 passed) |
 | Protocol models | no error or deadlock | both pass | | `make model` |
 
@@ -86,7 +90,8 @@ The test command is `make ci`, which `.ci/run` calls after installing pytest.
 | `make link-place`, `make link-final`, `make link-eco` | the partition through placement, to GDS, or repaired after routing |
 | `make link-abstract` | the partition's LEF and Liberty views, one corner a session, from its repaired layout |
 | `make top-place`, `make top-final`, `make top-eco` | the same for the top, on the partition's views |
-| `make project-checks` | the project's own layout scripts on the latest stage of both levels |
+| `make project-checks` | the project's own layout scripts on the latest stage of both levels; `CHECK_STAGE=eco` with `CHECK_STAGE_RRU_TOP=6_final` in the environment takes the repaired partition and the routed top, as in this revision's runs |
+| `make flow-final-pictures` | the layout pictures of both final layouts (`FINAL_TOP_ODB` picks the top's database) |
 
 Every flow stage reruns only when the content of its inputs changes, and every
 OpenROAD step runs on 8 threads (`FLOW_CORES`), so that a rerun repeats.
@@ -120,12 +125,44 @@ What is closed:
 
 What is open (each stands in `signoff/pending` where a check fails):
 
-- The top's timing: on its routed layout before the post-route repair, the
-  flow's final report reads -80.9 ps of setup and -20.5 ps of hold
-  (`runs/rru_top_route.rst`). The top was placed and repaired on the views of
-  the partition's first repair, and is timed on those of its second.
-  Its sign-off, its scan simulation and the project's scripts that need both
-  levels (IR at 1.25 x and in shift, flat timing, final floorplan) are rows in
-  `signoff/pending` until they have run on its final layout.
+- The top's sign-off ran on its routed layout before repair
+  (`build/flow/rru_top/results/6_final`, not recorded in `runs/signoff.csv`;
+  `runs/rru_top_signoff.rst`). Its failures and their causes:
+  - LVS: 8 shorts, where the top's buses cross the partitions' own M6 wires
+    along their north edge, which the partition's LEF left out.
+    `flow/abstract_lef.py` now keeps them; the top must be routed again on
+    that LEF.
+  - Slack: in shift and capture, up to 435 ps of hold on every partition
+    input from the top's ports, because `scan_clk_l0` to `scan_clk_l3` clock
+    no register of the top, so those budgets count from the ideal clock edge
+    while the partitions' clock comes 400 ps later; the flow's SDC has no
+    such budget, so no repair saw it. In func, 138 ps of setup on six scan
+    inputs, which carry both the fabric's 455 ps budget and the shift paths'
+    hold buffers, and up to 9.3 ps of hold on 60 endpoints.
+  - Slew and load: nets driven by the partitions' outputs across the top's
+    region (up to 0.398 ns) and six scan lockup latches' long hops.
+  - IR: 3.78% (VDD) and 3.99% (VSS) inside `u_link0`, against 1.9%, in the
+    top's M7 straps onto the partitions' pins. The project's own IR script
+    reads the top at 1.82% at 1.0 x and passes the summed 3% limit; the two
+    disagree on the partition's power (47.2 mW at 1.25 x in the script,
+    72.75 mW at 1.0 x in sign-off), which is not explained yet, so the
+    script's pass is not taken as closure.
+  - Port skew (122 ps against 45 ps on the dispatch stage's port registers),
+    equivalence (the partitions' scan_in pins, which the scan entry does not
+    name), crossings (the scan hops into ring-clock chains, now listed in
+    `signoff/rru_top.toml`, after which that check alone passes), and gate-level simulation (below).
+  - Hold buffers 8.43% of the top's cell area, over 8%.
+- The top's post-route repair (`make top-eco`) swapped cells to -7.6 ps of
+  setup and -7.7 ps of hold in its own reading, but its detailed route
+  stopped on a pin without access point (DRT-1231); the retry that the
+  repair script now makes has not run (`runs/rru_top_route.rst`).
+- The top was placed and repaired on the partition's views of its first
+  repair and is timed on those of its second; `make` rebuilds it on the
+  current views.
+- Flat timing across the hierarchy (`make check-flat-timing` with
+  `CHECK_STAGE_RRU_TOP=6_final`) fails: -198.9 ps of setup at SS in func and
+  -9.4 ps of hold at FF.
 - The top's gate-level runs with the partitions as RTL fire the tag file's
-  port-use assertion before the first reset (`doc/verification.rst`).
+  port-use assertion before the first reset (`doc/verification.rst`); the fix
+  is an RTL change in the partition, after freeze, and needs its sign-off again.
+- `make signoff` has not run end to end from a clean checkout.
