@@ -13,7 +13,7 @@ def band_wires(text, strip_bottom):
     """The raw abstract's M6 obstructions that reach above strip_bottom, as (x1, x2, y2)"""
     section = re.search(r"  OBS\n(.*?)\n  END\n", text, flags=re.S)
     if section is None:
-        raise SystemExit("abstract_lef: the raw abstract has no obstruction section")
+        return []
     found = []
     layer = None
     for line in section.group(1).splitlines():
