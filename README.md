@@ -15,8 +15,8 @@ sign-off passes (`SIGNOFF PASS rru_link: 28 passed`, commit 52647b1) on its
 routed layout after the post-route repair, which added five hold and three
 slew buffers (`runs/rru_link_eco.rst`). The top is routed with no router
 violation and has a GDS with the partitions merged in, but its sign-off on
-that layout fails on slack, slew, LVS, IR, port skew, equivalence,
-crossings and gate-level simulation (`runs/rru_top_signoff.rst`), and its
+that layout fails on slack, slew, LVS, IR, port skew, equivalence, RTL
+match and gate-level simulation (`runs/rru_top_signoff.rst`), and its
 post-route repair stopped in detailed routing (see [Status](#status)).
 Every open item is in `signoff/pending`.
 
@@ -35,7 +35,7 @@ routed layout of the flow of b26a908).
 | Mutants caught (all, control) | 85% and 70% | 30 of 30, 20 of 20 | 28 of 30, 20 of 20 | partition: the recorded run; top: `make ci` on a clean clone of 1e736ea; survivors in `doc/verification.rst` |
 | Line and branch coverage | 90% | 100%, 100% | 100%, 100% | same runs; coverage is part of `make ci` |
 | Synthesized cells | 50,000 and 32,000 ceilings | 29,669 | 14,914 own | sign-off `size`; `runs/synthesis.rst` |
-| Setup slack, slow corner (sign-off) | 0 | +6.5 ps | -138 ps (six scan inputs in func) | partition: the recorded run; top: sign-off of its routed layout before repair, `runs/rru_top_signoff.rst` |
+| Setup slack, slow corner (sign-off) | 0 | +6.5 ps | -138 ps (six scan inputs in func) | partition: the recorded run; top: sign-off of its routed layout before repair (third run of 1e736ea, partition of 52647b1), `runs/rru_top_signoff.rst` |
 | Hold slack, fast corner (sign-off) | 0 | +0.15 ps, every mode | -9.3 ps in func; -310 ps in shift and capture (partition inputs) | same |
 | Slew at every pin (sign-off) | 0.32 ns | pass | 15 pins up to 0.398 ns; 6 lockup latches over their load | same |
 | Router violations, global route overflow | 0 | 0, 0 | 0 after 28 passes, 0 | `runs/runs.rst` |
