@@ -39,9 +39,10 @@ its own (``runs/rru_link_eco.rst``). The run is not recorded in
    FAIL  equiv        5 of 6 items passed, 2282 s
    FAIL  gatesim      0 of 18 items passed, 2484 s
    FAIL  rtl          4 of 6 items passed, 4361 s
+   FAIL  drc          3 of 5 items passed, 6276 s
 
-The run was still in drc, mutants and the checks after them when this was
-written; their lines are added when it ends.
+The run was still in mutants and the checks after them when this was
+written.
 
 What each failure is
 --------------------
@@ -103,6 +104,13 @@ What each failure is
    (``rru_tag_file.sv:147``) before the first reset, as listed in
    ``doc/verification.rst`` (Known weaknesses). The fix is in the RTL of the
    partition, which would need its sign-off again.
+
+``drc``
+   On 176 of the die's 880 windows: 38,223 markers of V6 spacing (V6.S.1-2-3)
+   in the top's grid, whose M2-to-M7 stack in the core grid and M4-to-M7
+   stack over the SRAMs have no ``-cut_pitch`` (``flow/rru_top/pdn.tcl``; only
+   the partitions' M6-to-M7 connection has one), and 408 of M5 bends
+   (M5.AUX.3) around (386.4, 65.1) um in the top's region.
 
 ``rtl``
    The same 16 ``scan_in`` pins, and one register,

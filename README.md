@@ -15,7 +15,7 @@ sign-off passes (`SIGNOFF PASS rru_link: 28 passed`, commit 52647b1) on its
 routed layout after the post-route repair, which added five hold and three
 slew buffers (`runs/rru_link_eco.rst`). The top is routed with no router
 violation and has a GDS with the partitions merged in, but its sign-off on
-that layout fails on slack, slew, LVS, IR, port skew, equivalence, RTL
+that layout fails on slack, slew, DRC, LVS, IR, port skew, equivalence, RTL
 match and gate-level simulation (`runs/rru_top_signoff.rst`), and its
 post-route repair stopped in detailed routing (see [Status](#status)).
 Every open item is in `signoff/pending`.
@@ -39,7 +39,7 @@ routed layout of the flow of b26a908).
 | Hold slack, fast corner (sign-off) | 0 | +0.15 ps, every mode | -9.3 ps in func; -310 ps in shift and capture (partition inputs) | same |
 | Slew at every pin (sign-off) | 0.32 ns | pass | 15 pins up to 0.398 ns; 6 lockup latches over their load | same |
 | Router violations, global route overflow | 0 | 0, 0 | 0 after 28 passes, 0 | `runs/runs.rst` |
-| DRC, LVS (sign-off) | clean | pass, pass | see `runs/rru_top_signoff.rst`; LVS: 8 shorts | same |
+| DRC, LVS (sign-off) | clean | pass, pass | DRC: 38,223 V6 spacing markers in the top's grid via stacks, 408 M5 bends; LVS: 8 shorts | same |
 | Gate-level bench, equivalence, crossings (sign-off) | pass | pass, pass, pass | fail (tag file assertion before reset), fail (partition scan pins), pass once the scan hops were listed (`--only crossings`) | same |
 | Static IR at 1.0 x (sign-off) | 0.5% and 1.9% | pass (72.75 mW) | 3.78% VDD, 3.99% VSS, inside `u_link0` | partition: the recorded run; top: as above |
 | Static IR at 1.25 x and in shift, summed (own script) | 3% | | 2.78% and 1.62% (VDD), 2.81% and 1.67% (VSS); disagrees with sign-off, see Status | `make check-ir`, same stages |
@@ -151,6 +151,9 @@ What is open (each stands in `signoff/pending` where a check fails):
     equivalence (the partitions' scan_in pins, which the scan entry does not
     name), crossings (the scan hops into ring-clock chains, now listed in
     `signoff/rru_top.toml`, after which that check alone passes), and gate-level simulation (below).
+  - DRC: the top's grid connects M2 to M7 and, over the SRAMs, M4 to M7
+    with no `-cut_pitch` (`flow/rru_top/pdn.tcl`), which gives 38,223 V6
+    spacing markers; 408 M5 bends in the top's region.
   - Hold buffers 8.43% of the top's cell area, over 8%.
 - The top's post-route repair (`make top-eco`) swapped cells to -7.6 ps of
   setup and -7.7 ps of hold in its own reading, but its detailed route
