@@ -40,9 +40,18 @@ its own (``runs/rru_link_eco.rst``). The run is not recorded in
    FAIL  gatesim      0 of 18 items passed, 2484 s
    FAIL  rtl          4 of 6 items passed, 4361 s
    FAIL  drc          3 of 5 items passed, 6276 s
+   PASS  mutants      2 of 2 items passed, 6821 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   ERROR record       0 of 1 items passed, 0 s
+   SIGNOFF FAIL rru_top (not signed off): 19 passed; failed: gatesim, equiv, rtl, crossings, ir, drc, lvs, slack, clocks, electrical, record; not applicable: froze
 
-The run was still in mutants and the checks after them when this was
-written.
+Power on the workload: 316.38 mW. ``levels`` passes on the partition's
+recorded run. ``record`` ends in error because ``runs/signoff.csv`` has no
+row for the top: this run, on the layout before the top's repair, was not
+recorded. The two mutant survivors are the partition's known ones
+(``doc/verification.rst``).
 
 What each failure is
 --------------------
