@@ -97,6 +97,13 @@ if {$test} {
   budget_inputs $scan_top 4000 $scan_inputs
   budget_outputs [concat $scan_last -clock_fall] 4000 $scan_outputs
 }
+# The flow also gives the scan inputs the core clock's budget that func and bist
+# give them, so that hold repair on the shift paths keeps their functional setup.
+# Without it the first routed top missed setup by 138 ps on six scan_in paths in func.
+if {$rru_mode eq "flow"} {
+  set_input_delay {*}$core -max 455 -add_delay $scan_inputs
+  set_input_delay {*}$core -min 0 -add_delay $scan_inputs
+}
 
 # Scan hops into the partitions
 # A partition's scan_in pins reach only the SI pins of its first scan flip-flops, which take

@@ -83,7 +83,19 @@ report_worst_slack -min
 
 # Repair setup and hold, then legalize
 set_dont_use $::env(DONT_USE_CELLS)
-repair_timing_helper
+if { [info exists ::env(HOLD_DELAY_CELLS)] && $::env(HOLD_DELAY_CELLS) ne "" } {
+  # Hold is repaired with the kit's delay cells as well, which the platform's
+  # dont-use list bars with the other weak cells: HB4xp67 gives about twice
+  # BUFx2's delay for its area, where the top's hold buffers were 8.43% of
+  # its cell area. Setup is repaired first without them.
+  repair_timing_helper -setup
+  set hold_cells [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+  unset_dont_use $hold_cells
+  repair_timing_helper -hold
+  set_dont_use $hold_cells
+} else {
+  repair_timing_helper
+}
 detailed_placement
 check_placement -verbose
 

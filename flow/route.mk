@@ -15,9 +15,13 @@ LINK_CTS_SETTINGS = \
   CTS_DETACH_MACROS=fakeregfile_128x64 \
   HOLD_SLACK_MARGIN=$(LINK_HOLD_MARGIN)
 
+# The top repairs hold with the kit's delay cells too (cts_repair.tcl).
+TOP_HOLD_DELAY_CELLS ?= HB*xp67_ASAP7_75t_R
+
 TOP_CTS_SETTINGS = \
   CTS_DETACH_MACROS=fakeregfile_128x64 \
-  HOLD_SLACK_MARGIN=$(TOP_HOLD_MARGIN)
+  HOLD_SLACK_MARGIN=$(TOP_HOLD_MARGIN) \
+  HOLD_DELAY_CELLS="$(TOP_HOLD_DELAY_CELLS)"
 
 # Global and detailed routing, antennas, fill and the final report. The stages
 # take these settings as their own, so this file is no input of theirs and a

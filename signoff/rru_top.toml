@@ -59,6 +59,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops, chains and lockup latches are added in the layout, and scan_en low gives the functional netlist"
 
+# Registers that synthesis merged
+[[retimed]]
+registers = ["misaligned_gray[15]"]
+reason = "the Gray counter's top bit equals its binary copy's top bit in every state (gray = count ^ count >> 1), so synthesis keeps one register for both"
+
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]

@@ -1,4 +1,6 @@
-# Package bump feed points of the rru_top level
+# Package bump feed points of the rru_top level, after the grid's narrow via stacks are trimmed
+
+source $::env(LEVEL_SCRIPTS)/pdn_trim.tcl
 
 source $::env(FLOORPLAN_DATA)
 set block [ord::get_db_block]

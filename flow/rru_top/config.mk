@@ -36,3 +36,10 @@ export PRE_FINAL_REPORT_TCL = $(LEVEL_SCRIPTS)/layer_rc.tcl
 # tree builder balances them by their views' insertion delay, so the views must
 # come from the partition's tree.
 export CTS_DETACH_MACROS = fakeregfile_128x64
+
+# Electrical repair margins. On the first routed top, slew reached 0.398 ns
+# against 0.32 on loads of nets that the partitions' outputs drive across the
+# region, and six scan lockup latches drove 102 fF against 92.16, all within
+# the limits in the estimates that the repairs before routing read.
+export SLEW_MARGIN = 25
+export CAP_MARGIN = 20

@@ -20,7 +20,10 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 5.4 -offs
 add_pdn_stripe -grid core -layer M8 -width 1.8 -spacing 1.0 -pitch 5.6 -offset 1.0
 add_pdn_stripe -grid core -layer M9 -width 1.8 -spacing 1.0 -pitch 5.6 -offset 1.0
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7}
+# The stacks from the rails to the M7 straps keep their cuts 78 nm apart, since
+# pdngen's default array put the V6 cuts 34 nm apart where the deck wants 45
+# (V6.S.1-2-3, 38,223 markers on the first routed top).
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078
 
 # Space the cuts above M6, because pdngen's default arrays break the deck's V6 and V8 spacing (V6.S.1-2-3 between M6 and M7).
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
@@ -46,7 +49,8 @@ add_pdn_stripe -grid partition -layer M7 -width 0.544 -spacing 0.256 -pitch 2.7 
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid partition -layers {M7 M8} -cut_pitch 0.078
 
-# Queue SRAMs: their M4 supply bars join the M7 straps that cross them
+# Queue SRAMs: their M4 supply bars join the M7 straps that cross them, with
+# the V6 cuts spaced as in the core grid
 define_pdn_grid -name sram -macro -cells [lsort -unique $sram_masters] -voltage_domains CORE \
   -halo {2.0 2.0 2.0 2.0}
-add_pdn_connect -grid sram -layers {M4 M7}
+add_pdn_connect -grid sram -layers {M4 M7} -cut_pitch 0.078
