@@ -1,8 +1,9 @@
 # Cell ECO after the threshold-voltage swaps of eco.tcl, sourced by it
 
-# A hold buffer ahead of each data pin still short of hold, and a stronger
-# driver on each net still within 5% of the slew limit. Only those cells are
-# legalised, and only their nets are routed again.
+# A hold buffer ahead of each data pin still short of hold, and a buffer ahead
+# of the far loads of each net still within 5% of the slew limit, whether a
+# cell or a partition drives it. Only those cells are legalised, and only their
+# nets are routed again.
 set cell_limit [expr { [info exists ::env(ECO_CELL_LIMIT)] ? $::env(ECO_CELL_LIMIT) : 100 }]
 set hold_master BUFx2_ASAP7_75t_R
 set hold_delay_slow 30.0
@@ -50,7 +51,7 @@ proc eco_hold_pins { hold_target setup_keep hold_delay_slow } {
   return $pins
 }
 
-# Nets with pins within 5% of the slew limit: {driver instance {load pins}}
+# Nets with pins within 5% of the slew limit: {driver pin {load pins}}
 proc eco_slew_nets { block } {
   utl::teeStringBegin
   report_check_types -max_slew -violators
@@ -65,10 +66,9 @@ proc eco_slew_nets { block } {
     if { $driver eq "NULL" } {
       continue
     }
-    set inst [$driver getInst]
     set entry [list $iterm $pin]
-    if { $entry ni [expr { [dict exists $nets $inst] ? [dict get $nets $inst] : {} }] } {
-      dict lappend nets $inst $entry
+    if { $entry ni [expr { [dict exists $nets $driver] ? [dict get $nets $driver] : {} }] } {
+      dict lappend nets $driver $entry
     }
   }
   return $nets
@@ -116,10 +116,18 @@ for { set round 0 } { $round < 4 && [llength $hold_pins] > 0 && [llength $eco_ce
 # limit from BUFx10 to BUFx16f, and the larger input loaded the net before
 # them. The resizer's repair_design found the nets but changed nothing.
 set slew_master BUFx6f_ASAP7_75t_L
-# A data net's driver: a core cell, flip-flops and latches too, on no clock net
-proc eco_data_driver { inst } {
+# A data net's driver pin: on a core cell, flip-flops and latches too, or on a
+# partition, whose output pins drive the top's longest nets; never on a clock net
+proc eco_data_driver { driver } {
+  set inst [$driver getInst]
   set master [$inst getMaster]
-  if { [$master isBlock] || [$master getType] ne "CORE" } {
+  if { [[$driver getNet] getSigType] eq "CLOCK" } {
+    return 0
+  }
+  if { [$master isBlock] } {
+    return 1
+  }
+  if { [$master getType] ne "CORE" } {
     return 0
   }
   foreach iterm [$inst getITerms] {
@@ -132,8 +140,9 @@ proc eco_data_driver { inst } {
 }
 
 dict for {driver loads} $slew_nets {
+  set driver_name "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
   if { ![eco_data_driver $driver] || [llength $eco_cells] >= $cell_limit } {
-    puts "eco: slew at the loads of [$driver getName] ([[$driver getMaster] getName]) left"
+    puts "eco: slew at the loads of $driver_name ([[[$driver getInst] getMaster] getName]) left"
     continue
   }
   set dbu [$block getDbUnitsPerMicron]
@@ -147,13 +156,7 @@ dict for {driver loads} $slew_nets {
     incr sum_y $y
     lappend pins [get_pins $pin]
   }
-  set out NULL
-  foreach iterm [$driver getITerms] {
-    if { [$iterm isOutputSignal] } {
-      set out $iterm
-    }
-  }
-  lassign [$out getAvgXY] found driver_x driver_y
+  lassign [$driver getAvgXY] found driver_x driver_y
   set x [expr { ($driver_x + $sum_x / double([llength $loads])) / 2.0 / $dbu }]
   set y [expr { ($driver_y + $sum_y / double([llength $loads])) / 2.0 / $dbu }]
   set before [sta::time_sta_ui [sta::worst_slack_cmd max]]
@@ -164,21 +167,21 @@ dict for {driver loads} $slew_nets {
   set inst [$inst getInst]
   set after [sta::time_sta_ui [sta::worst_slack_cmd max]]
   if { $after < min($before, $setup_target) } {
-    puts [format "eco: slew buffer at the loads of %s taken out again, worst setup %.2f ps" [$driver getName] $after]
+    puts [format "eco: slew buffer at the loads of %s taken out again, worst setup %.2f ps" $driver_name $after]
     # remove_buffers with a name that matches nothing strips every buffer
     if { [string match eco_slew_* [$inst getName]] && [$block findInst [$inst getName]] ne "NULL" } {
       remove_buffers [$inst getName]
     } else {
-      utl::error FLW 962 "eco: slew buffer for [$driver getName] not found"
+      utl::error FLW 962 "eco: slew buffer for $driver_name not found"
     }
     continue
   }
   eco_take_cell $inst
   puts [format "eco: slew buffer %s for %d loads of %s, worst setup %.2f ps" [$inst getName] [llength $loads] \
-    [$driver getName] $after]
+    $driver_name $after]
 }
 dict for {driver loads} [eco_slew_nets $block] {
-  puts "eco: slew at [llength $loads] loads of [$driver getName] left"
+  puts "eco: slew at [llength $loads] loads of [[$driver getInst] getName]/[[$driver getMTerm] getName] left"
 }
 set_max_transition 320.0 [current_design]
 

@@ -36,7 +36,13 @@ LINK_ROUTE_SETTINGS = \
   POST_FINAL_REPORT_TCL=$(FLOW_ROOT)/flow/final_report.tcl
 LINK_ROUTE_HOOKS = $(ROUTE_HOOKS)
 
+# The top's global route weighs wire resistance in its layer choice. Without it,
+# the second top's long nets from the partitions' north-edge pins into the
+# region went around the north row's congestion on M2 and M3 (a net of
+# u_link1/done_slot[6] took 600 um of M2 and M3 for 100 um of distance) and
+# setup read -1119 ps before the repair; with it, -19.9 ps, and 2% less wire.
 TOP_ROUTE_SETTINGS = \
+  ENABLE_RESISTANCE_AWARE=1 \
   HOLD_SLACK_MARGIN=$(TOP_HOLD_MARGIN) \
   POST_GLOBAL_ROUTE_TCL=$(FLOW_ROOT)/flow/post_global_route.tcl \
   POST_DETAIL_ROUTE_TCL=$(FLOW_ROOT)/flow/post_detail_route.tcl \
