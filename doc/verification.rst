@@ -292,7 +292,13 @@ In sign-off's gate-level runs of the top, whose partitions are simulated as
 RTL while the top's own registers start at random or at all ones, the tag
 file's assertion fired at 1 ns in every run of the synthesized top, before
 the bench's first reset can have reached the partition. The assertions need
-to wait for a first reset, which is an RTL change after freeze.
+to wait for a first reset. A change that arms the three checks at the first
+clock edge with the reset low, inside ``ifndef SYNTHESIS``, was tried and not
+committed: the partition's synthesis from it gave 29,320 cells where the
+committed RTL gives 29,677 (netlists compared without their source
+attributes), although the flow's reader drops assertions and defines
+SYNTHESIS. Why the netlist moved was not read. The change therefore needs the
+partition built and signed off again, and then the top.
 
 The macro model finds the faulty instance by comparing its own hierarchical
 name with the bench's path, after removing the escapes of a flattened
@@ -302,11 +308,21 @@ would let the BIST run's fault go unnoticed, and the run then fails on a
 missing fail map bit.
 
 The project's IR script (``scripts/checks/ir_scaled.py``) and sign-off's ir
-check disagree on the routed top: the script reads the top's own drop at
-1.82% at 1.0 x and the partition's power at 47.2 mW at 1.25 x, where
-sign-off reads 3.78% inside ``u_link0`` and 72.75 mW for the partition at
-1.0 x. The cause was not found, so the script's pass of the summed 3% limit
-is not taken as closure.
+check disagree on the SRAMs' power. The statement of work takes 1.8 mW per
+SRAM macro. The script replaces each SRAM's power by that figure. Sign-off
+adds the locked ``power.macro_mw`` of 1.8 mW to the power that the macro's
+Liberty view already gives: its power check on the partition's recorded run
+reads 62.9 mW for the eight SRAMs within the partition's 72.75 mW, where the
+script counts 14.4 mW (18 mW at 1.25 x). The top's ir check counts each
+partition at its 72.75 mW. This was found by reading both tools' power
+figures for the partition's final layout (the script's per-instance table and
+the ``power`` check's figures in the recorded run's report), after the
+script's pass at 2.78% and sign-off's 3.78% drop on the first routed top
+disagreed. The locked limit, as the command reads it, counts each SRAM at
+about 7.9 mW, so the top's ir item is listed in ``signoff/pending`` as a
+limit that misstates the statement of work, and the script stands in for it.
+The script's figures take each SRAM's power from the statement of work, not
+from a model of the macro, and are estimates.
 
 Sign-off's rtl check on the routed top finds one register,
 ``u_regs.g_sync[22].u_sync.first_stage``, whose next state differs from the

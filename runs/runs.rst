@@ -291,3 +291,33 @@ extracted parasitics at 6_final.
      - 2141, then 435 after two passes
      - 12 hold and 26 slew buffers added
      - ``rru_top_route.rst``
+   * - ``rru_top``
+     - 6a6a8f8 (fifth run, corrected partition LEF)
+     - 4_cts
+     - -7.3 ps
+     - -8.9 ps
+     - -9.9 ps
+     - not routed
+     - not routed
+     - 19,289, 3,196.6 um2 (hold buffers 960, 3.1%)
+     - ``rru_top_route2.rst``
+   * - ``rru_top``
+     - 6a6a8f8 (fifth run)
+     - 5_1_grt, stopped in the repair
+     - -143.8 ps (repair's own figure; -1119.2 ps before it)
+     - -2622.7 ps
+     - not reached
+     - 0 after the extra iterations
+     - not routed
+     - not recorded
+     - ``rru_top_route2.rst``
+   * - ``rru_top``
+     - 7a461bd (fifth run, resistance-aware global route)
+     - 5_1_grt
+     - +1.4 ps
+     - 0
+     - +4.1 ps
+     - 0
+     - not routed
+     - 19,490, 3,224.0 um2 (hold buffers 1,078, 3.3%)
+     - ``rru_top_route2.rst``
