@@ -147,8 +147,58 @@ these stacks with an M3 patch of its own and the 66 nm arrays; its router
 ended its passes with 18 M3 spacing violations among 26 and cleared them in
 its stubborn passes. Why the stubborn pass grew to 48 GB here was not found.
 
-The route was run again from the saved global route, with the router's last
-pass capped at the eighth (``DETAILED_ROUTE_END_ITERATION=8``, through
-``make top-orfs`` with the top's route settings), so that the top has a
-routed layout and GDS for sign-off in this revision, with the violations that
-the eighth pass leaves.
+The route was run again from the saved global route, with the router's
+iterations capped (``DETAILED_ROUTE_END_ITERATION=8``, through ``make
+top-orfs`` with the top's route settings), so that the top would have a
+routed layout and GDS for sign-off in this revision. The cap turned out to
+include the first stubborn pass (iteration 8) after all, and the router again
+grew to the machine's memory in it; a 40 GB swap file, added by hand while it
+ran (``/var/cache/swapfile``, not part of the project), let it finish. Passes
+0 to 7 repeated the killed run's counts exactly (10877, 2839, 2566, 256, 79,
+58, 48, 48), and the stubborn pass ended at 6:
+
+.. code-block:: text
+
+   [INFO DRT-0195] Start 8th stubborn tiles iteration.
+       Completing 60% with 48 violations.
+       elapsed time = 00:17:58, memory = 46947.14 (MB).
+       Completing 70% with 22 violations.
+       Completing 90% with 9 violations.
+   [INFO DRT-0199]   Number of violations = 6.
+   Viol/Layer          M3
+   Metal Spacing        5
+   Short                1
+   [INFO DRT-0267] cpu time = 04:14:03, elapsed time = 00:33:01, memory = 45290.21 (MB), peak = 47835.82 (MB)
+   Total wire length = 296691 um.
+
+The route stage's stamp was not written (the router ran through
+``top-orfs``); fill, the final report and the GDS followed with ``make -o
+top-route top-final``.
+
+Final report: VDD stubs without supply
+--------------------------------------
+
+The final report stopped in its supply check:
+
+.. code-block:: text
+
+   [WARNING PSM-0039] Unconnected instance FILLER_325_24/VDD at location (2.646um, 88.830um).
+   [ERROR PSM-0069] Check connectivity failed on VDD.
+
+The VDD rails of the strip between the core's west edge and ``u_link0``
+(x 1.08 to 5.18 um: 8 inverters, 4 buffers, 650 taps, decaps and fill) meet
+only the narrow first strap, whose 170 stacks ``pdn_trim.tcl`` had taken out.
+The script now puts a stack of single default vias (VIA23 to VIA67, or VIA45
+to VIA67 on an SRAM bar) where it takes one out; their enclosures nest on
+every layer, so no metal shape bends. Tried on the first top's final
+database: 214 stacks out, 982 single vias in.
+
+This run's routed database was mended the same way for the west strip only,
+by a session of its own on ``6_1_fill.odb``: the 170 stack centres, read from
+the first top's final database (same grid, same straps), each got VIA23,
+VIA34, VIA45, VIA56 and VIA67 on VDD (850 vias). The 44 stacks at the SRAMs'
+edges stay out in this database, since their bars keep the stacks under the
+full straps. The router had not seen the new vias, so signal wires near them
+are not checked by it. The final report and the GDS were then written again
+with ``make top-orfs`` (``do-6_final.sdc do-6_report do-gds``, with the
+top's route settings); the final stage's stamp was not written.
