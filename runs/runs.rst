@@ -321,3 +321,13 @@ extracted parasitics at 6_final.
      - not routed
      - 19,490, 3,224.0 um2 (hold buffers 1,078, 3.3%)
      - ``rru_top_route2.rst``
+   * - ``rru_top``
+     - 459c3a3 (fifth run; router capped after its first stubborn pass)
+     - 6_final
+     - -74.6 ps (sign-off, 4 endpoints)
+     - -155.3 ps (sign-off)
+     - -7.2 ps (sign-off, func)
+     - 0
+     - 6 (router: 5 M3 spacing, 1 short); deck: pass on its 176 windows
+     - 19,490, 3,224.0 um2 at global route (hold buffers 1,078, 3.30%)
+     - ``rru_top_route2.rst``, ``rru_top_signoff2.rst``

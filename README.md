@@ -13,12 +13,16 @@ register-file macros, staggered-clock scan, clock gating and memory BIST.
 **The partition `rru_link` is signed off; the top is not.** The partition's
 sign-off passes (`SIGNOFF PASS rru_link: 28 passed`, commit 52647b1) on its
 routed layout after the post-route repair, which added five hold and three
-slew buffers (`runs/rru_link_eco.rst`). The top is routed with no router
-violation and has a GDS with the partitions merged in, but its sign-off on
-that layout fails on slack, slew, DRC, LVS, IR, port skew, equivalence, RTL
-match and gate-level simulation (`runs/rru_top_signoff.rst`), and its
-post-route repair stopped in detailed routing (see [Status](#status)).
-Every open item is in `signoff/pending`.
+slew buffers (`runs/rru_link_eco.rst`). The top's fifth run (flow of 459c3a3,
+`runs/rru_top_route2.rst`) is routed with 6 router violations left and has a
+GDS with the partitions merged in; its recorded sign-off on that layout,
+before any post-route repair, passes electrical, DRC, grid, crossings, power
+and 14 more checks and fails on slack, routing, LVS (one short), port skew,
+IR, equivalence, RTL match and gate-level simulation
+(`runs/rru_top_signoff2.rst`). Three of those items are faults or limits of
+the sign-off command itself, each marked in `signoff/pending` with the
+project's own check that stands in (see [Status](#status)). Every open item
+is in `signoff/pending`.
 
 ## Targets and results
 
@@ -30,25 +34,25 @@ routed layout of the flow of b26a908).
 
 | Target | Limit | rru_link | rru_top | Run |
 | --- | --- | --- | --- | --- |
-| Testbench on RTL | 9 runs pass | pass | pass | sign-off `bench`: partition in the recorded run, top in `make ci` on 1e736ea |
+| Testbench on RTL | 9 runs pass | pass | pass | sign-off `bench`: partition in its recorded run, top in its recorded run of 459c3a3 |
 | Link throughput (`bench_link_gbps`) | at least 140.0 | 140.8 | 140.8 | workload run, same |
-| Mutants caught (all, control) | 85% and 70% | 30 of 30, 20 of 20 | 28 of 30, 20 of 20 | partition: the recorded run; top: `make ci` on a clean clone of 1e736ea; survivors in `doc/verification.rst` |
-| Line and branch coverage | 90% | 100%, 100% | 100%, 100% | same runs; coverage is part of `make ci` |
+| Mutants caught (all, control) | 85% and 70% | 30 of 30, 20 of 20 | 28 of 30, 20 of 20 | partition: its recorded run; top: `make ci` on a clean clone of 7a461bd; survivors in `doc/verification.rst` |
+| Line and branch coverage | 90% | 100%, 100% | 100%, 100% | same runs, and the top's recorded run of 459c3a3; coverage is part of `make ci` |
 | Synthesized cells | 50,000 and 32,000 ceilings | 29,669 | 14,914 own | sign-off `size`; `runs/synthesis.rst` |
-| Setup slack, slow corner (sign-off) | 0 | +6.5 ps | -138 ps (six scan inputs in func) | partition: the recorded run; top: sign-off of its routed layout before repair (third run of 1e736ea, partition of 52647b1), `runs/rru_top_signoff.rst` |
-| Hold slack, fast corner (sign-off) | 0 | +0.15 ps, every mode | -9.3 ps in func; -310 ps in shift and capture (partition inputs) | same |
-| Slew at every pin (sign-off) | 0.32 ns | pass | 15 pins up to 0.398 ns; 6 lockup latches over their load | same |
-| Router violations, global route overflow | 0 | 0, 0 | 0 after 28 passes, 0 | `runs/runs.rst` |
-| DRC, LVS (sign-off) | clean | pass, pass | DRC: 38,223 V6 spacing markers in the top's grid via stacks, 408 M5 bends; LVS: 8 shorts | same |
-| Gate-level bench, equivalence, crossings (sign-off) | pass | pass, pass, pass | fail (tag file assertion before reset), fail (partition scan pins), pass once the scan hops were listed (`--only crossings`) | same |
-| Static IR at 1.0 x (sign-off) | 0.5% and 1.9% | pass (72.75 mW) | 3.78% VDD, 3.99% VSS, inside `u_link0` | partition: the recorded run; top: as above |
+| Setup slack, slow corner (sign-off) | 0 | +6.5 ps | -74.6 ps (4 endpoints; +1.4 ps at global route) | partition: its recorded run; top: the recorded sign-off of the fifth run's routed layout before repair (flow of 459c3a3), `runs/rru_top_signoff2.rst` |
+| Hold slack, fast corner (sign-off) | 0 | +0.15 ps, every mode | -7.2 ps (14 endpoints); in shift and capture also the partition inputs from the ports, counted from the ideal clock edge (a `tool:` row; flat timing +7.9 ps) | same |
+| Slew, load, fanout (sign-off `electrical`) | Liberty and SDC | pass | pass | same |
+| Router violations, global route overflow | 0 | 0, 0 | 6 (router capped after its first stubborn pass), 0 | `runs/rru_top_route2.rst` |
+| DRC, LVS (sign-off) | clean | pass, pass | DRC pass (176 of 880 windows); LVS: 1 short, the router's last | the recorded sign-off of the fifth run's routed layout before repair (flow of 459c3a3), `runs/rru_top_signoff2.rst` |
+| Gate-level bench, equivalence, crossings (sign-off) | pass | pass, pass, pass | fail (tag file assertion before reset), fail only on the partitions' scan_in pins (a `tool:` row), pass | same |
+| Static IR at 1.0 x (sign-off) | 0.5% and 1.9% | pass (72.75 mW) | 3.78% VDD, 3.99% VSS, inside `u_link0`, with each SRAM at its view's power plus 1.8 mW (the locked limit misstates the statement of work, see Status) | partition: its recorded run; top: as above |
 | Static IR at 1.25 x and in shift, summed (own script) | 3% | | 2.78% and 1.62% (VDD), 2.81% and 1.67% (VSS); disagrees with sign-off, see Status | `make check-ir`, same stages |
-| Hold buffers | under 8% of cell area | 3.49% (2,279) | 8.43% (3,907) | `scripts/checks/vt_hold.py` on the partition's repaired and the top's routed layout |
-| SLVT cells | at most 25% | 5.1% | 6.1% | same |
-| Partition outline, utilization | 2:1 at 52% | 174.96 x 87.48 um, 48.0% of the core on the final layout | 41.1% of the top's region | sign-off `placement`; `scripts/check_floorplan.py` on the final layouts |
+| Hold buffers | under 8% of cell area | 3.49% (2,279) | 3.30% (1,078, 955 of them HB4xp67) | `scripts/checks/vt_hold.py` on the partition's repaired layout and the top's fifth run |
+| SLVT cells | at most 25% | 5.1% | 7.0% | same |
+| Partition outline, utilization | 2:1 at 52% | 174.96 x 87.48 um, 48.0% of the core on the final layout | 40.6% of the top's region | sign-off `placement`; `scripts/check_floorplan.py` on the final layouts |
 | Channels between partitions | at most 10 um | | 8.208 um | `runs/rru_top_place.rst` |
-| Scan shift, 16 chains | every chain | 16 of 16 on the repaired partition | 16 of 16 through all five levels, on the routed top | `make scan-sim-link`, `make scan-sim-top` (22 passed) |
-| Flat timing across the hierarchy (own script) | 0 | | func SS setup -198.9 ps, hold -9.4 ps at FF | `make check-flat-timing`, same stages |
+| Scan shift, 16 chains | every chain | 16 of 16 on the repaired partition | 16 of 16 through all five levels, on the fifth run's routed top | `make scan-sim-link`, `make scan-sim-top` (22 passed) |
+| Flat timing across the hierarchy (own script) | 0 | | func SS setup -82.1 ps (partition paths -74.1 ps flat, +6.5 ps alone), hold -7.2 ps at FF; shift and capture hold at SS +7.9 ps | `make check-flat-timing` with `CHECK_STAGE_RRU_TOP=6_final` |
 | Four-state reset simulation | no unknown control output | pass | pass | `make reset-sim` (60 passed) |
 | Protocol models | no error or deadlock | both pass | | `make model` |
 
@@ -119,53 +123,50 @@ What is closed:
   (`runs/rru_link_eco.rst`), GDS, and LEF and Liberty views at three corners,
   each from a session of its own. **Its sign-off passes** (28 checks, setup
   +6.5 ps, hold +0.15 ps). Its 16 scan chains shift on the final netlist.
-- The top's clock balance and chain order by clock arrival
-  (`runs/rru_top_cts.rst`), and its wider region, which routes globally with
-  no overflow and in detail with no router violation (`runs/rru_top_route.rst`).
+- The top's fifth run (`runs/rru_top_route2.rst`, flow of 459c3a3): its
+  tree and resistance-aware global route meet setup (+1.4 ps) and hold
+  (+4.1 ps) in the flow's reading, with 3.30% of hold buffers; its routed
+  layout passes sign-off's electrical, DRC (on the deck's sampled windows),
+  grid, crossings, power, bench and coverage checks
+  (`runs/rru_top_signoff2.rst`), and its 16 chains shift through all five
+  levels.
 
-What is open (each stands in `signoff/pending` where a check fails):
+What is open (each stands in `signoff/pending`):
 
-- The top's sign-off ran on its routed layout before repair
-  (`build/flow/rru_top/results/6_final`, not recorded in `runs/signoff.csv`;
-  `runs/rru_top_signoff.rst`). Its failures and their causes:
-  - LVS: 8 shorts, where the top's buses cross the partitions' own M6 wires
-    along their north edge, which the partition's LEF left out.
-    `flow/abstract_lef.py` now keeps them; the top must be routed again on
-    that LEF.
-  - Slack: in shift and capture, up to 435 ps of hold on every partition
-    input from the top's ports, because `scan_clk_l0` to `scan_clk_l3` clock
-    no register of the top, so those budgets count from the ideal clock edge
-    while the partitions' clock comes 400 ps later; the flow's SDC has no
-    such budget, so no repair saw it. In func, 138 ps of setup on six scan
-    inputs, which carry both the fabric's 455 ps budget and the shift paths'
-    hold buffers, and up to 9.3 ps of hold on 60 endpoints.
-  - Slew and load: nets driven by the partitions' outputs across the top's
-    region (up to 0.398 ns) and six scan lockup latches' long hops.
-  - IR: 3.78% (VDD) and 3.99% (VSS) inside `u_link0`, against 1.9%, in the
-    top's M7 straps onto the partitions' pins. The project's own IR script
-    reads the top at 1.82% at 1.0 x and passes the summed 3% limit; the two
-    disagree on the partition's power (47.2 mW at 1.25 x in the script,
-    72.75 mW at 1.0 x in sign-off), which is not explained yet, so the
-    script's pass is not taken as closure.
-  - Port skew (122 ps against 45 ps on the dispatch stage's port registers),
-    equivalence (the partitions' scan_in pins, which the scan entry does not
-    name), crossings (the scan hops into ring-clock chains, now listed in
-    `signoff/rru_top.toml`, after which that check alone passes), and gate-level simulation (below).
-  - DRC: the top's grid connects M2 to M7 and, over the SRAMs, M4 to M7
-    with no `-cut_pitch` (`flow/rru_top/pdn.tcl`), which gives 38,223 V6
-    spacing markers; 408 M5 bends in the top's region.
-  - Hold buffers 8.43% of the top's cell area, over 8%.
-- The top's post-route repair (`make top-eco`) swapped cells to -7.6 ps of
-  setup and -7.7 ps of hold in its own reading, but its detailed route
-  stopped on a pin without access point (DRT-1231); the retry that the
-  repair script now makes has not run (`runs/rru_top_route.rst`).
-- The top was placed and repaired on the partition's views of its first
-  repair and is timed on those of its second; `make` rebuilds it on the
-  current views.
-- Flat timing across the hierarchy (`make check-flat-timing` with
-  `CHECK_STAGE_RRU_TOP=6_final`) fails: -198.9 ps of setup at SS in func and
-  -9.4 ps of hold at FF.
-- The top's gate-level runs with the partitions as RTL fire the tag file's
-  port-use assertion before the first reset (`doc/verification.rst`); the fix
-  is an RTL change in the partition, after freeze, and needs its sign-off again.
+- The top's post-route repair (`make top-eco`) has not run on the fifth
+  run's layout, and the layout was not rebuilt by `make` end to end: its
+  detailed route ran through `make top-orfs` with its iterations capped after
+  the first stubborn pass, which needed 48 GB (a swap file was added by hand
+  to let it finish), and the VDD stacks of the strip west of `u_link0` were
+  mended in the routed database; the flow's grid script now makes them
+  (`runs/rru_top_route2.rst`). The route stage's stamp was not written.
+- Top sign-off items that the repair should close: setup -74.6 ps on 4
+  endpoints (from `u_link0/done_slot[6]` into the hazard unit, and one scan
+  input), hold -7.2 ps on 14 endpoints at FF, the router's six last
+  violations (5 M3 spacing, 1 M3 short, which is LVS's only short).
+- Port skew: 127 ps against 45 ps on 3 of 146 port registers, on leaves
+  that the tree's clock net repair slowed with wire buffers.
+- Three items where the sign-off command cannot serve the design or a locked
+  limit misstates the statement of work, each with the project's check that
+  stands in:
+  - Shift and capture hold on the 524 partition inputs fed from the top's
+    ports (`tool:`): `scan_clk_l0` to `l3` clock no register of the top, and
+    the command's port reference leaves hardened blocks out, so the budget
+    counts from the ideal clock edge. Flat timing reads those modes' hold at
+    SS at +7.9 ps.
+  - The partitions' scan_in pins in `equiv` and `rtl` (`tool:`): `[[inserted]]`
+    takes only ports, and the plan's chain order rewires those pins. `make
+    scan-sim-top` shifts every chain through them.
+  - IR (limit): the statement of work takes 1.8 mW per SRAM macro; the locked
+    `power.macro_mw` adds 1.8 mW to each SRAM view's own power (62.9 mW for a
+    partition's eight SRAMs). The project's IR script, with 1.8 mW an SRAM,
+    stands in (`doc/verification.rst`).
+- `rtl` also leaves one register undecided, `u_ring_node.held_byte[0]`.
+- Gate-level simulation of the top fires the tag file's port-use assertion
+  before the first reset. A guarded assertion was tried; it moved the
+  partition's synthesized netlist (29,677 to 29,320 cells), so the fix needs
+  the partition built and signed off again (`doc/verification.rst`).
+- Flat timing: func and bist setup -82.1 ps at SS, where paths inside the
+  partitions read -74.1 ps flat against +6.5 ps alone (not yet read), and
+  hold -7.2 ps at FF.
 - `make signoff` has not run end to end from a clean checkout.
