@@ -38,6 +38,20 @@ row"; those rows are gone from ``signoff/pending`` since.
    OPEN  equiv        5 of 6 items passed, 2054 s
    FAIL  drc          3 of 4 items passed, 2364 s
    OPEN  rtl          4 of 6 items passed, 2443 s
+   PASS  mutants      2 of 2 items passed, 2793 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        1 of 1 items passed, 0 s
+   FAIL  record       0 of 1 items passed, 0 s
+   SIGNOFF FAIL rru_top (not signed off): 19 passed; failed: routing, drc, electrical, record; open: gatesim, equiv, rtl, ir, lvs, slack, clocks; not applicable: frozen, antenna, rebuilt, faults
+
+The run wrote its 16 figures to ``runs/signoff.csv`` (setup -74.6 ps, power
+315.64 mW, 296,691 um of wire, 3,224 um2 of cells). Its ``hold_slack_ns`` of
+-0.435 ns is the shift-mode figure on the partition inputs that the
+``tool:`` rows cover; the worst hold elsewhere is -7.2 ps. ``record`` failed only on
+the stale ``rru_top:record`` row, and ``routing`` failed because the old
+list had no row for it; both are settled in the new list. Mutants caught 28
+of 30 and 20 of 20 control mutants, as in CI; ``levels`` passes on the
+partition's recorded run.
 
 Against the first routed top (``runs/rru_top_signoff.rst``)
 -------------------------------------------------------------
