@@ -125,3 +125,6 @@ Partition at its repaired layout, top at this run's ``6_final``:
    make check-flat-timing               FAIL func SS setup: flat worst -82.1 ps (partition paths
                                           -74.1 ps flat, +6.5 ps alone); FAIL FF hold -7.2 ps in
                                           every mode; pass shift and capture hold at SS, +7.9 ps
+   make check-ir                        pass VDD 2.780% and VSS 2.810% at 1.25 x workload, summed over
+                                          both levels (top 1.936% VSS at 1.0 x); 1.620% and 1.670% in
+                                          staggered shift; 1.8 mW an SRAM

@@ -46,7 +46,7 @@ routed layout of the flow of b26a908).
 | DRC, LVS (sign-off) | clean | pass, pass | DRC pass (176 of 880 windows); LVS: 1 short, the router's last | the recorded sign-off of the fifth run's routed layout before repair (flow of 459c3a3), `runs/rru_top_signoff2.rst` |
 | Gate-level bench, equivalence, crossings (sign-off) | pass | pass, pass, pass | fail (tag file assertion before reset), fail only on the partitions' scan_in pins (a `tool:` row), pass | same |
 | Static IR at 1.0 x (sign-off) | 0.5% and 1.9% | pass (72.75 mW) | 3.78% VDD, 3.99% VSS, inside `u_link0`, with each SRAM at its view's power plus 1.8 mW (the locked limit misstates the statement of work, see Status) | partition: its recorded run; top: as above |
-| Static IR at 1.25 x and in shift, summed (own script) | 3% | | 2.78% and 1.62% (VDD), 2.81% and 1.67% (VSS); disagrees with sign-off, see Status | `make check-ir`, same stages |
+| Static IR at 1.25 x and in shift, summed (own script) | 3% | | 2.78% and 1.62% (VDD), 2.81% and 1.67% (VSS), with 1.8 mW an SRAM as the statement of work takes it; stands in for sign-off's ir (see Status) | `make check-ir` with `CHECK_STAGE_RRU_TOP=6_final`, the fifth run |
 | Hold buffers | under 8% of cell area | 3.49% (2,279) | 3.30% (1,078, 955 of them HB4xp67) | `scripts/checks/vt_hold.py` on the partition's repaired layout and the top's fifth run |
 | SLVT cells | at most 25% | 5.1% | 7.0% | same |
 | Partition outline, utilization | 2:1 at 52% | 174.96 x 87.48 um, 48.0% of the core on the final layout | 40.6% of the top's region | sign-off `placement`; `scripts/check_floorplan.py` on the final layouts |
