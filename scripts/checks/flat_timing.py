@@ -3,6 +3,7 @@
 
 import argparse
 import gzip
+import hashlib
 import json
 import os
 import re
@@ -39,15 +40,43 @@ def write_netlist(level, odb, out):
     return netlist
 
 
+def signoff_layout(level, odb):
+    """Whether sign-off's last run of a level judged this very database: its report must list
+    the database's path with the same SHA-256. Returns (matches, reason)."""
+    report = ROOT / "build/signoff" / level / "report.json"
+    if not report.is_file():
+        return False, f"no sign-off report {report}"
+    try:
+        inputs = json.loads(report.read_text()).get("inputs", {})
+    except (OSError, ValueError) as error:
+        raise CannotRun(f"sign-off report {report} unreadable: {error}")
+    key = os.path.relpath(odb, ROOT)
+    recorded = inputs.get(key)
+    if recorded is None:
+        return False, f"sign-off's last run judged another layout than {key}"
+    if not Path(odb).is_file():
+        return False, f"no database {key}"
+    digest = hashlib.sha256()
+    with open(odb, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 22), b""):
+            digest.update(block)
+    if digest.hexdigest() != recorded:
+        return False, f"{key} changed since sign-off's last run"
+    return True, f"sign-off's last run judged {key}"
+
+
 def parasitics(level, stage, corner):
-    """Sign-off's extraction of the corner, else the flow's own, with a note of which."""
+    """Sign-off's extraction of the corner where sign-off's last run judged this layout, else the
+    flow's own, with a note of which and why."""
     signoff = ROOT / "build/signoff" / level / "parasitics" / f"{corner}.spef"
-    if signoff.is_file():
-        return signoff, "sign-off extraction"
+    odb = stage_file(level, stage, "odb")
+    matches, reason = signoff_layout(level, odb) if signoff.is_file() else (False, f"no {signoff}")
+    if matches:
+        return signoff, f"sign-off extraction ({reason})"
     flow = stage_file(level, stage, "spef")
     if flow.is_file():
-        return flow, "the flow's extraction, one for both corners"
-    raise CannotRun(f"no parasitics for {level}: neither {signoff} nor {flow}")
+        return flow, f"the flow's extraction, one for both corners ({reason})"
+    raise CannotRun(f"no parasitics for {level}: {reason}, and no {flow}")
 
 
 def release_clock_gates(source, target):

@@ -89,8 +89,9 @@ def measure(level, path, hold_pattern, tally):
 def main():
     parser = argparse.ArgumentParser(description="SLVT share and hold-buffer area per level.")
     parser.add_argument("databases", nargs="+", metavar="LEVEL=ODB")
-    parser.add_argument("--hold-pattern", default=r"^hold_?\d+$",
-                        help="instance names of the hold buffers (repair_timing names them hold<N>)")
+    parser.add_argument("--hold-pattern", default=r"^(hold_?\d+|eco_hold_\S+)$",
+                        help="instance names of the hold buffers: repair_timing names them hold<N>, and the"
+                             " post-route repair eco_hold_<N> (first round) or eco_hold_r2_<N> (second)")
     args = parser.parse_args()
 
     tally = Tally()
