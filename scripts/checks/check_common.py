@@ -48,6 +48,11 @@ def kit_libs(corner):
     return libs
 
 
+# Folder of each level's final repaired layout: the top takes a second repair round
+# (flow/eco2.mk), the partition one.
+REPAIR_FOLDER = {"rru_link": "eco", "rru_top": "eco2"}
+
+
 def stage_file(level, stage, suffix):
     """A level's database or parasitics of a flow stage; stage eco is the repaired final layout.
 
@@ -55,7 +60,7 @@ def stage_file(level, stage, suffix):
     level alone, for a check of two levels that have not reached the same stage."""
     stage = os.environ.get(f"CHECK_STAGE_{level.upper()}", stage)
     if stage == "eco":
-        return FLOW / level / "eco/results" / f"6_final.{suffix}"
+        return FLOW / level / REPAIR_FOLDER[level] / "results" / f"6_final.{suffix}"
     return FLOW / level / "results" / f"{stage}.{suffix}"
 
 
