@@ -2,8 +2,8 @@
 
 # The first round judged its edits before their wires existed: registers moved
 # up their clock path were timed without the new clock wire (637 ps estimated,
-# 739 ps extracted), and its slew buffers, legalised up to 125 um from where
-# they were placed, left their own inputs over the slew limit. This round reads
+# 739 ps extracted), and its slew buffers, which ended 129 to 211 um from
+# their drivers, left their own inputs over the slew limit. This round reads
 # the first round's routed layout with its extracted parasitics. A changed net
 # keeps its old parasitics until it is routed (estimates of the changed nets
 # on top of the extracted ones stopped the resizer with EST-0104), so every
@@ -512,8 +512,42 @@ if { [info exists ::env(ECO_DRY_RUN)] && $::env(ECO_DRY_RUN) } {
   utl::error FLW 975 "eco: dry run, stopped before routing"
 }
 
-# 6. Route the changed nets again
-foreach name $eco_nets {
+# 6. Route the changed nets again, and the signal nets of the cells that abut
+# a new or resized cell in its row: in this round's first run, a pin in such
+# a neighbourhood, on a net that the round had not changed, stopped the
+# router when it had to reach it late (DRT-1231, below)
+set abutting {}
+set margin [expr { $dbu / 2 }]
+set boxes {}
+foreach name $eco_cells {
+  set box [[$block findInst $name] getBBox]
+  lappend boxes [list [expr { [$box xMin] - $margin }] [$box yMin] [expr { [$box xMax] + $margin }] [$box yMax]]
+}
+foreach inst [$block getInsts] {
+  if { [$inst getName] in $eco_cells || ![$inst isPlaced] || [[$inst getMaster] getType] ne "CORE" } {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach area $boxes {
+    lassign $area x0 y0 x1 y1
+    if { [$box yMin] == $y0 && [$box xMax] > $x0 && [$box xMin] < $x1 } {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK} && [$net getName] ni $eco_nets \
+          && [$net getName] ni $abutting \
+          && [lsearch -exact [lmap other [$net getITerms] { $other isInputSignal }] 1] >= 0 } {
+          lappend abutting [$net getName]
+        }
+      }
+      break
+    }
+  }
+}
+puts "eco: [llength $abutting] signal nets of abutting cells routed again as well"
+foreach name $abutting {
+  eco_reconnect_load [$block findNet $name]
+}
+foreach name [concat $eco_nets $abutting] {
   set net [$block findNet $name]
   if { $net ne "NULL" && [$net getWire] ne "NULL" } {
     odb::dbWire_destroy [$net getWire]
@@ -521,7 +555,36 @@ foreach name $eco_nets {
 }
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion.rpt
 set route_args [eco_route_args]
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt -verbose 1 {*}$route_args
+# The router can stop on a pin that it finds no access point for, on a net
+# that the round did not touch (DRT-1231 on u_dispatch.g_stage[0].u_stage.
+# skid_data[45]/SE, 36 minutes into this round's first run). That net's wires
+# are dropped too and the route runs again, at most three times.
+for { set attempt 1 } { 1 } { incr attempt } {
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt -verbose 1 {*}$route_args
+  } message]
+  set log "[utl::teeStringEnd]\n$message"
+  if { !$failed } {
+    break
+  }
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+  if { $attempt >= 3 || [llength $pins] == 0 } {
+    utl::error FLW 978 "eco: detailed routing failed: $message"
+  }
+  foreach {line pin} $pins {
+    set name [string map {"\\" ""} $pin]
+    set iterm [$block findITerm $name]
+    if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" } {
+      utl::error FLW 979 "eco: pin $name of the router's access point error not found"
+    }
+    set net [$iterm getNet]
+    puts "eco: pin $name has no access point, routing [$net getName] again"
+    if { [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
 orfs_write_db $::env(RESULTS_DIR)/6_eco_routed.odb
 check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
 if { ![design_is_routed -verbose] } {
