@@ -341,3 +341,13 @@ extracted parasitics at 6_final.
      - 0 (router, after 39 passes and the resumed route's 4); sign-off routing, LVS and DRC pass
      - 98 cells added or resized (55 slew buffers, 10 hold cells, 5 clock buffers, 28 upsized)
      - ``rru_top_eco.rst``
+   * - ``rru_top``
+     - 877617e and 28aa0c0 (second repair round, ``make top-eco2``; its violation-net step run by hand with the stage's command)
+     - eco2, routed, GDS
+     - -1.5 ps (sign-off, 1 endpoint; +2.31 ps in the round's reading before routing)
+     - -1.5 ps (sign-off)
+     - -0.8 ps (sign-off, func, 1 endpoint)
+     - 0
+     - 0 (router, after the violation-net step; 161 on two nets before it); sign-off routing, LVS and DRC pass
+     - 95 cells added or resized (84 hold cells, 11 for setup), 17 first-round buffers taken out, 4 split buffers
+     - ``rru_top_eco2.rst``

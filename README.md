@@ -41,19 +41,20 @@ routed layout of the flow of b26a908).
 | Mutants caught (all, control) | 85% and 70% | 30 of 30, 20 of 20 | 28 of 30, 20 of 20 | partition: its recorded run; top: `make ci` on a clean clone of 7a461bd; survivors in `doc/verification.rst` |
 | Line and branch coverage | 90% | 100%, 100% | 100%, 100% | same runs, and the top's recorded run of 459c3a3; coverage is part of `make ci` |
 | Synthesized cells | 50,000 and 32,000 ceilings | 29,669 | 14,914 own | sign-off `size`; `runs/synthesis.rst` |
-| Setup slack, slow corner (sign-off) | 0 | +6.5 ps | -8.8 ps (4 endpoints; -74.6 ps before the post-route repair) | partition: its recorded run; top: the recorded sign-off of the repaired layout (`runs/rru_top_eco.rst`, flow of 156ef0c) |
-| Hold slack, fast corner (sign-off) | 0 | +0.15 ps, every mode | -14.4 ps (24 endpoints, dispatch stages 0 and 3); in shift and capture also the partition inputs from the ports, counted from the ideal clock edge (a `tool:` row; flat timing +7.9 ps at SS) | same |
-| Slew, load, fanout (sign-off `electrical`) | Liberty and SDC | pass | fail: 12 pins over 320 ps at SS (up to 424 ps), inputs of the repair's slew buffers | same |
-| Router violations, global route overflow | 0 | 0, 0 | 0 after the repair, 0 | `runs/rru_top_eco.rst` |
-| DRC, LVS (sign-off) | clean | pass, pass | pass (on the deck's sampled windows), pass | the recorded sign-off of the repaired layout (`runs/rru_top_eco.rst`, flow of 156ef0c) |
-| Gate-level bench, equivalence, crossings (sign-off) | pass | pass, pass, pass | pass (18 of 18), fail only on the partitions' scan_in pins (a `tool:` row), pass | the recorded sign-off of the repaired layout (`runs/rru_top_eco.rst`, flow of 156ef0c) |
-| Static IR at 1.0 x (sign-off) | 0.5% and 1.9% | pass (72.75 mW) | 3.78% VDD, 3.99% VSS, inside `u_link0`, with each SRAM at its view's power plus 1.8 mW (the locked limit misstates the statement of work, see Status) | partition: its recorded run; top: the recorded sign-off of the repaired layout (`runs/rru_top_eco.rst`, flow of 156ef0c) |
+| Setup slack, slow corner (sign-off) | 0 | +6.5 ps | -1.5 ps (1 endpoint; -8.8 ps after the first repair round, -74.6 ps before any) | partition: its recorded run; top: the recorded sign-off of the layout after the second repair round (`runs/rru_top_eco2.rst`, make top-eco2 of 877617e with its violation-net step of 28aa0c0) |
+| Hold slack, fast corner (sign-off) | 0 | +0.15 ps, every mode | -0.8 ps (1 endpoint, `u_link0/cli_rsp_ready`; -14.4 ps on 24 after the first round); in shift and capture the 524 partition inputs from the ports at every corner, counted from the ideal clock edge (`tool:` rows) | same |
+| Slew, load, fanout (sign-off `electrical`) | Liberty and SDC | pass | pass | same |
+| Clock slew and port skew (sign-off `clocks`) | 60 ps at TT, 45 ps | pass | port skew passes; clock slew 221 ps at TT on the three moved port registers | same |
+| Router violations, global route overflow | 0 | 0, 0 | 0 after the second round's violation-net step, 0 | `runs/rru_top_eco2.rst` |
+| DRC, LVS (sign-off) | clean | pass, pass | pass (on the deck's sampled windows), pass | the recorded sign-off after the second round (`runs/rru_top_eco2.rst`) |
+| Gate-level bench, equivalence, crossings (sign-off) | pass | pass, pass, pass | pass (18 of 18), fail only on the partitions' scan_in pins (a `tool:` row), pass | the recorded sign-off after the second round (`runs/rru_top_eco2.rst`) |
+| Static IR at 1.0 x (sign-off) | 0.5% and 1.9% | pass (72.75 mW) | 3.78% VDD, 3.99% VSS, inside `u_link0`, with each SRAM at its view's power plus 1.8 mW (the locked limit misstates the statement of work, see Status) | partition: its recorded run; top: the recorded sign-off after the second round (`runs/rru_top_eco2.rst`) |
 | Static IR at 1.25 x and in shift, summed (own script) | 3% |  | 2.78% and 1.62% (VDD), 2.81% and 1.67% (VSS), with 1.8 mW an SRAM as the statement of work takes it; stands in for sign-off's ir (see Status) | `make check-ir` on the repaired layouts of both levels |
-| Hold buffers | under 8% of cell area | 3.49% (2,279) | 3.29% (1,078 named by the flow; the repair's 10 hold cells are not counted by the script) | `scripts/checks/vt_hold.py` on the repaired layouts of both levels |
+| Hold buffers | under 8% of cell area | 3.50% (2,284, the repair's 5 included) | 3.51% (1,172, both repair rounds' cells included) | `scripts/checks/vt_hold.py` of c1f8199 on the final layouts of both levels |
 | SLVT cells | at most 25% | 5.1% | 7.3% | same |
-| Partition outline, utilization | 2:1 at 52% | 174.96 x 87.48 um, 48.0% of the core on the final layout | 40.6% of the top's region | sign-off `placement`; `scripts/check_floorplan.py` on the final layouts |
+| Partition outline, utilization | 2:1 at 52% | 174.96 x 87.48 um, 48.0% of the core on the final layout | 40.7% of the top's region | sign-off `placement`; `scripts/check_floorplan.py` on the final layouts |
 | Channels between partitions | at most 10 um | | 8.208 um | `runs/rru_top_place.rst` |
-| Scan shift, 16 chains | every chain | 16 of 16 on the repaired partition | 16 of 16 through all five levels, on the repaired top | `make scan-sim-link`, `make scan-sim-top` (22 passed) |
+| Scan shift, 16 chains | every chain | 16 of 16 on the repaired partition | 16 of 16 through all five levels, on the top after its second round | `make scan-sim-link`, `make scan-sim-top` (22 passed) |
 | Flat timing across the hierarchy (own script) | 0 | partition-internal paths equal its own figures | func SS setup -24.3 ps between the levels and -3.1 ps inside the top; FF hold -16.8 ps between the levels and -14.4 ps inside the top; shift and capture hold at SS +9.9 ps | `make project-checks` on the repaired layouts of both levels, script of 863a3e4 |
 | Four-state reset simulation | no unknown control output | pass | pass | `make reset-sim` (60 passed) |
 | Protocol models | no error or deadlock | both pass | | `make model` |
@@ -135,37 +136,38 @@ What is closed:
   grid, crossings, power, bench and coverage checks
   (`runs/rru_top_signoff2.rst`) and gatesim, and its 16 chains shift through
   all five levels.
-- `.ci/run` passes on a clean clone of e17bb17 with an empty HOME ("ci: every
-  check passed", 117 minutes with `CI_JOBS=3 CI_FLOW_CORES=4` beside the
-  top's repair).
+- `.ci/run` passes on a clean clone of 877617e with an empty HOME ("ci: every
+  check passed", about 135 minutes with `CI_JOBS=3 CI_FLOW_CORES=4` beside
+  the top's second repair round). Later commits change flow scripts, project
+  checks and records that CI does not run, the pending list and this file.
+- The top after two repair rounds after routing (`runs/rru_top_eco.rst`,
+  `runs/rru_top_eco2.rst`): routed with no router violation, and sign-off's
+  electrical, port skew, routing and LVS pass; setup and hold each miss on
+  one endpoint by under 2 ps.
 
 What is open (each stands in `signoff/pending`):
 
-- The top's repaired layout (`build/flow/rru_top/eco`, `runs/rru_top_eco.rst`)
-  misses setup by 8.8 ps on 4 endpoints, hold by 14.4 ps on 24 endpoints at
-  FF (dispatch stages 0 and 3), port skew by 67 ps on the same 3 registers,
-  and slew on 12 pins that the repair's own slew buffers made. The repair's
-  estimates were wrong in three ways, listed in its record: it timed moved
-  clock pins without their new wires, it put slew buffers where legalisation
-  moved them far, and it judged setup and hold before routing. A second
-  round needs those fixed first. The repair ran as `make top-eco` at e17bb17
-  and was finished by `flow/eco_resume.tcl` from its kept routed database,
-  because one clock net ahead of a moved register was left without guides;
-  the fix is in the repair script (156ef0c) and has not yet run in one
-  session.
+- The top after its second repair round (`build/flow/rru_top/eco2`,
+  `runs/rru_top_eco2.rst`) misses setup by 1.5 ps on one endpoint
+  (`u_link0/done_slot[2]` into the hazard unit), hold at FF by 0.8 ps on
+  `u_link0/cli_rsp_ready` (its input path has no setup room for a hold cell),
+  and the clock slew limit at the three port registers whose first-round
+  clock buffers the round took out (221 ps at TT against 60 ps); port skew
+  now passes. The round's stage (`make top-eco2`) ran its repair in one
+  session of 877617e's scripts with the access-point retry and abutting-net
+  routing of 28aa0c0, and its violation-net step (`flow/eco_reroute.tcl`)
+  was run by hand with the stage's own command, since the step was written
+  while the round ran; the stage's stamp was then written for those inputs.
 - The fifth run was not rebuilt by `make` end to end: its detailed route ran
   through `make top-orfs` with its iterations capped after the first stubborn
   pass, which needed 48 GB (a swap file was added by hand to let it finish),
   and the VDD stacks of the strip west of `u_link0` were mended in the routed
   database; the flow's grid script now makes them (`runs/rru_top_route2.rst`).
   The route stage's stamp was not written.
-- Port skew comes from the tree: the clock net repair put wire buffers on a
-  few long leaf nets. The tree itself is unchanged, and moving the registers
-  after routing did not close it.
-- `scripts/checks/vt_hold.py` counts the hold buffers that the flow names,
-  not the repair's `eco_hold_*` cells (10 on the top), and flat timing takes
-  sign-off's extraction when one exists without checking that it belongs to
-  the same layout.
+- Port skew and the clock slew at the port registers come from the tree:
+  the clock net repair put wire buffers on a few long leaf nets of the
+  dispatch stages. The tree itself is unchanged; repairs after routing can
+  meet one limit or the other at those three registers, not both.
 - Three items where the sign-off command cannot serve the design or a locked
   limit misstates the statement of work, each with the project's check that
   stands in (tried again with signoff 1.6d: the same):
@@ -174,7 +176,9 @@ What is open (each stands in `signoff/pending`):
     the command's port reference leaves hardened blocks out, so the budget
     counts from the ideal clock edge. Flat timing counts those clocks'
     budgets from the partition's own flip-flops and reads those modes' hold
-    at SS at +7.9 ps.
+    at SS at +7.9 ps. On the second round's layout the same 524 endpoints
+    miss at FF too, endpoint for endpoint, so those rows are `tool:` rows
+    as well.
   - The partitions' scan_in pins in `equiv` and `rtl` (`tool:`): `[[inserted]]`
     takes only ports, and the plan's chain order rewires those pins. `make
     scan-sim-top` shifts every chain through them.
