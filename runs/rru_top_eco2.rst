@@ -229,3 +229,31 @@ Open after this round
   step was written, and run by hand with the stage's command, while the
   round ran. ``make top-eco2`` has not run the whole stage in one go.
 
+
+Project checks on the final layouts
+-----------------------------------
+
+``make project-checks CHECK_STAGE=eco`` (the partition's repaired layout and
+this one) and ``make scan-sim-top``, partly beside the sign-off run above.
+Flat timing took sign-off's extraction of both levels, whose reports list
+the same databases:
+
+.. code-block:: text
+
+   60 passed, 0 failed                      (reset simulation)
+   pass  rru_top: SLVT 1431 of 19631 cells, 7.3% (limit 25%)
+   pass  rru_top: hold buffers 1172 (...), 113.6 um2, 3.51% of cell area (limit under 8%)
+   pass  VDD at 1.25 x workload: 2.780% summed over both levels (17.51 mV), limit 3.0%
+   pass  VSS at 1.25 x workload: 2.810% summed over both levels (17.70 mV), limit 3.0%
+   pass  VDD in staggered shift: 1.620% summed over both levels (worst phase u_link0), limit 3.0%
+   pass  VSS in staggered shift: 1.670% summed over both levels (worst phase u_link0), limit 3.0%
+   FAIL  func SS setup: flat worst -19.8 ps, total negative -1776.2 ps over 62732 endpoints
+   info  func SS setup top-internal 7.5 ps (top) against the top's own sign-off -1.5 ps
+   FAIL  func FF hold: flat worst -8.3 ps, total negative -44.6 ps over 62376 endpoints
+   info  func FF hold top-internal 3.9 ps (top) against the top's own sign-off -0.8 ps
+   pass  shift FF hold: flat worst 0.1 ps, total negative 0.0 ps over 62782 endpoints
+   pass  rru_top: utilization 40.7% (cells 1958 um2) within 40% to 65%
+   22 passed, 0 failed                      (scan shift through all five levels)
+
+Flat timing between the levels improved from -24.3 ps of setup and -16.8
+ps of hold after the first round, and still fails; bist reads as func.

@@ -55,7 +55,7 @@ routed layout of the flow of b26a908).
 | Partition outline, utilization | 2:1 at 52% | 174.96 x 87.48 um, 48.0% of the core on the final layout | 40.7% of the top's region | sign-off `placement`; `scripts/check_floorplan.py` on the final layouts |
 | Channels between partitions | at most 10 um | | 8.208 um | `runs/rru_top_place.rst` |
 | Scan shift, 16 chains | every chain | 16 of 16 on the repaired partition | 16 of 16 through all five levels, on the top after its second round | `make scan-sim-link`, `make scan-sim-top` (22 passed) |
-| Flat timing across the hierarchy (own script) | 0 | partition-internal paths equal its own figures | func SS setup -24.3 ps between the levels and -3.1 ps inside the top; FF hold -16.8 ps between the levels and -14.4 ps inside the top; shift and capture hold at SS +9.9 ps | `make project-checks` on the repaired layouts of both levels, script of 863a3e4 |
+| Flat timing across the hierarchy (own script) | 0 | partition-internal paths equal its own figures | func SS setup -19.8 ps between the levels and +7.5 ps inside the top; FF hold -8.3 ps between the levels and +3.9 ps inside the top; shift and capture hold +9.6 ps at SS and +0.1 ps at FF | `make project-checks` on the final layouts of both levels, script of c1f8199, sign-off's extraction |
 | Four-state reset simulation | no unknown control output | pass | pass | `make reset-sim` (60 passed) |
 | Protocol models | no error or deadlock | both pass | | `make model` |
 
@@ -188,6 +188,7 @@ What is open (each stands in `signoff/pending`):
     stands in (`doc/verification.rst`).
 - `rtl` also leaves one register undecided, `u_ring_node.held_byte[0]`.
 - Flat timing reads the paths between the levels worse than the two-level
-  sign-off does: on the repaired layouts, func setup -24.3 ps and FF hold
-  -16.8 ps between the levels, where sign-off reads -8.8 ps and -14.4 ps.
-- `make signoff` has not run end to end from a clean checkout.
+  sign-off does: on the final layouts, func setup -19.8 ps and FF hold
+  -8.3 ps between the levels, where sign-off reads -1.5 ps and -0.8 ps.
+- `make signoff` has not run end to end from a clean checkout, and `make
+  top-eco2` has not run its whole stage in one go.
