@@ -69,7 +69,7 @@ signoff:
 	$(MAKE) --no-print-directory link-abstract || status=1; \
 	$(SIGNOFF) run signoff/rru_link.toml -j 8 || status=1; \
 	$(MAKE) --no-print-directory scan-sim-link || status=1; \
-	$(MAKE) --no-print-directory top-eco2 || status=1; \
+	$(MAKE) --no-print-directory top-eco3 || status=1; \
 	$(SIGNOFF) run signoff/rru_top.toml -j 8 || status=1; \
 	$(MAKE) --no-print-directory scan-sim-top project-checks || status=1; \
 	exit $$status

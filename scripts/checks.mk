@@ -3,11 +3,11 @@
 CHECKS_BUILD := $(BUILD)/checks
 CHECK_THREADS ?= 4
 # Stage eco is the final layout after the post-route repair: the partition's eco folder, and the
-# top's eco2 folder of its second round (as REPAIR_FOLDER in scripts/checks/check_common.py).
+# top's eco3 folder of its third round (as REPAIR_FOLDER in scripts/checks/check_common.py).
 CHECK_STAGES := eco 6_final 5_3_fillcell 5_2_route 5_1_grt 4_cts 3_place
 CHECK_FINAL_STAGE := eco
 check_repair_rru_link := eco
-check_repair_rru_top := eco2
+check_repair_rru_top := eco3
 check_odb = $(BUILD)/flow/$(1)/$(if $(filter eco,$(2)),$(check_repair_$(1))/results/6_final,results/$(2)).odb
 
 # Latest stage that both levels have reached; CHECK_STAGE=3_place picks one

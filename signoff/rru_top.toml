@@ -9,10 +9,10 @@ patience = 2
 # The five scan clocks come from one tester timing generator, 2 ns apart.
 related_clocks = [["scan_clk_top", "scan_clk_l0", "scan_clk_l1", "scan_clk_l2", "scan_clk_l3"]]
 
-# The layout to judge: the final one after the second post-route repair round.
+# The layout to judge: the final one after the third post-route repair round.
 # -D layout=build/flow/rru_top/results/3_place runs the logic checks on the placed top.
 [vars]
-layout = "build/flow/rru_top/eco2/results/6_final"
+layout = "build/flow/rru_top/eco3/results/6_final"
 
 [files]
 synth = "build/flow/rru_top/results/1_2_yosys.v"
