@@ -330,7 +330,18 @@ from a model of the macro, and are estimates.
 
 Sign-off's rtl check on the routed top finds one register,
 ``u_regs.g_sync[22].u_sync.first_stage``, whose next state differs from the
-RTL. It has not been read yet.
+RTL. It is the first stage of the synchroniser of the misaligned Gray
+count's top bit (``core_values[22]``, ``misaligned_gray[15]``, in the top's
+register block). In the final netlist of the top's third repair round its D
+is ``u_misaligned_count.count[15]``, the binary count's top bit, which
+synthesis kept for both registers (listed under ``[[retimed]]`` in the
+top's sign-off configuration). Since gray = count ^ (count >> 1), bit 15 of
+the two is equal in every state that the counter reaches; the check pairs
+the RTL's next state, which reads the Gray register, with the netlist's,
+which reads the binary one, and does not pair them. Read in the check's
+points list and the netlist; no proof of the equality was run here. The
+same list leaves ``u_ring_node.held_byte[0]`` and ``held_byte[2]``
+undecided, which have not been read.
 
 The post-route repair's retry after a pin without access point (DRT-1231,
 ``flow/eco_cells.tcl``) was written after the top's repair stopped on one and

@@ -23,6 +23,7 @@ include $(FLOW_ROOT)/flow/route.mk
 include $(FLOW_ROOT)/flow/eco.mk
 include $(FLOW_ROOT)/flow/eco2.mk
 include $(FLOW_ROOT)/flow/eco3.mk
+include $(FLOW_ROOT)/flow/eco4.mk
 
 flow_results = $(FLOW_BUILD)/$(1)/results
 flow_sdc_of = $(if $(filter rru_link,$(1)),$(LINK_SDC),$(TOP_SDC))

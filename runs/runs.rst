@@ -351,3 +351,23 @@ extracted parasitics at 6_final.
      - 0 (router, after the violation-net step; 161 on two nets before it); sign-off routing, LVS and DRC pass
      - 95 cells added or resized (84 hold cells, 11 for setup), 17 first-round buffers taken out, 4 split buffers
      - ``rru_top_eco2.rst``
+   * - ``rru_top``
+     - 6828828 (third repair round, ``make -o top-eco2 top-eco3``, one go)
+     - eco3, GDS (no routing changed)
+     - +1.6 ps (sign-off; +1.3 ps in the flow's final report)
+     - 0 (sign-off)
+     - +0.8 ps (sign-off, func, FF); shift and capture: the 524 partition inputs of the ``tool:`` rows
+     - 0
+     - 0 (router, unchanged); sign-off routing, LVS and DRC pass
+     - 3 balance buffers of ``u_link0``'s clock changed from LVT to SLVT, same footprint
+     - ``rru_top_eco3.rst``
+   * - ``rru_top``
+     - 6828828 and the fourth round's scripts (``make -o top-eco3 top-eco4``, one go; rejected)
+     - eco4, routed, GDS
+     - -9.7 ps (flow's final report)
+     - 
+     - -19.6 ps (flow's final report; 40 endpoints at FF in func with sign-off's timing inputs)
+     - 0
+     - 0 (router, after 4 passes)
+     - 4 clock repeaters; the three registers' clock slew met, port skew and hold broken
+     - ``rru_top_eco4.rst``

@@ -23,11 +23,11 @@ rru_top,core_area_um2,79241.3
 rru_top,die_area_um2,81213.6
 rru_top,excepted_endpoints,352
 rru_top,exceptions,15
-rru_top,hold_slack_ns,-0.428387
+rru_top,hold_slack_ns,-0.413392
 rru_top,max_delays_ns,4.909
 rru_top,period_ns,0.909
-rru_top,power_mw,315.671
-rru_top,setup_slack_ns,-0.00148
+rru_top,power_mw,315.673
+rru_top,setup_slack_ns,0.001629
 rru_top,synth_cells,14914
 rru_top,timed_endpoints,44792
 rru_top,wire_length_um,296725
