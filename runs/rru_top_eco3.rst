@@ -160,3 +160,49 @@ the binary count's top bit that synthesis kept for the Gray count's too (see
 the verification guide, Known weaknesses). The run wrote its 16 figures to
 ``runs/signoff.csv`` (setup +1.6 ps, hold in the shift row -413.4 ps, power
 315.67 mW, wire 296,725 um).
+
+Project checks on the final layouts
+-----------------------------------
+
+``make reset-sim check-vt-hold check-ir check-final-floorplan`` beside the
+sign-off run, then ``make check-flat-timing`` (with sign-off's extraction of
+both levels, whose reports list the same databases) and ``make
+scan-sim-top``:
+
+.. code-block:: text
+
+   60 passed, 0 failed                      (reset simulation)
+   pass  rru_top: SLVT 1434 of 19631 cells, 7.3% (limit 25%)
+   pass  rru_top: hold buffers 1172 (...), 113.6 um2, 3.51% of cell area (limit under 8%)
+   pass  VDD at 1.25 x workload: 2.780% summed over both levels (17.51 mV), limit 3.0%
+   pass  VSS at 1.25 x workload: 2.810% summed over both levels (17.70 mV), limit 3.0%
+   pass  VDD in staggered shift: 1.620% summed over both levels (worst phase u_link0), limit 3.0%
+   pass  VSS in staggered shift: 1.670% summed over both levels (worst phase u_link0), limit 3.0%
+   pass  rru_top: utilization 40.7% (cells 1958 um2) within 40% to 65%
+   FAIL  func SS setup: flat worst -19.8 ps, total negative -2329.5 ps over 62732 endpoints
+   info  func SS setup top-internal 7.5 ps (top) against the top's own sign-off 1.6 ps
+   FAIL  func FF hold: flat worst -6.1 ps, total negative -28.8 ps over 62376 endpoints
+   info  func FF hold top-internal 3.9 ps (top) against the top's own sign-off 0.8 ps
+   pass  shift FF hold: flat worst 0.1 ps, total negative 0.0 ps over 62782 endpoints
+   22 passed, 0 failed                      (scan shift through all five levels)
+
+Flat timing between the levels: the hold miss fell from -8.3 ps to -6.1 ps
+(the worst is now ``u_link3/alloc_ready`` into dispatch stage 3, at +0.8 ps
+in sign-off; ``cli0_rsp_ready`` into ``u_link0`` reads -4.1 ps) and the
+path from ``u_link0/done_slot[2]`` into the hazard unit went from -8.7 ps to
++7.4 ps. The worst setup miss is unchanged (-19.8 ps, ``cli1_rsp_ready``
+into ``u_link1``), and the total grew from -1,776.2 ps to -2,329.5 ps, as
+the paths from ``cli0_rsp_ready`` into ``u_link0`` lost what the earlier
+clock gave the hold side. Bist reads as func.
+
+Open after this round
+---------------------
+
+- Clock slew at the three port registers (sign-off ``clocks``): a tree
+  built with those registers on leaves of their own (a new top build from
+  CTS); the fourth round's repeaters did not serve
+  (``runs/rru_top_eco4.rst``).
+- Flat timing between the levels, above; the two-level sign-off passes.
+- IR (limit row), and the ``tool:`` rows for equiv and rtl on the scan_in
+  pins and for shift and capture hold on the partition inputs; rtl's
+  register item on the synchroniser of the Gray count's top bit.

@@ -15,16 +15,22 @@ sign-off passes (`SIGNOFF PASS rru_link: 28 passed`, last run on the tree of
 fc94f03 with the testbench's assertion hold-off, same figures as its record)
 on its routed layout after the post-route repair (`runs/rru_link_eco.rst`).
 The top's fifth run (flow of 459c3a3, `runs/rru_top_route2.rst`) was repaired
-after routing (`runs/rru_top_eco.rst`). The recorded sign-off of the repaired
-layout (`SIGNOFF FAIL rru_top: 21 passed`) passes 21 checks, among them DRC,
-gate-level simulation, grid, crossings and power. Routing and LVS now pass as
-well, and are listed as failed only because their old pending rows had not
-been removed. It misses setup by 8.8 ps and hold by 14.4 ps, port skew
-(112 ps against 45 ps) and, newly, the slew limit at the inputs of the
-repair's slew buffers. IR, equivalence and RTL match stay open as before.
-Three items are faults or limits of the sign-off command itself, each marked
-in `signoff/pending` with the project's own check that stands in (see
-[Status](#status)). Every open item is in `signoff/pending`.
+after routing in three rounds (`runs/rru_top_eco.rst`, `runs/rru_top_eco2.rst`,
+`runs/rru_top_eco3.rst`). The recorded sign-off of the third round's layout
+(commit 6828828) reads `SIGNOFF OPEN rru_top (not signed off): 24 passed;
+open: equiv, rtl, ir, slack, clocks`: nothing fails outside the pending
+list. Setup (+1.6 ps) and hold (+0.8 ps) pass in the functional and BIST
+modes at every corner, and DRC, LVS, routing, electrical, port skew,
+gate-level simulation, mutants and coverage pass. What stays open: the clock
+slew limit at three port registers of the dispatch stages (221 ps at TT
+against 60 ps), which wants the top's clock tree built again; the IR limit
+row, where the locked limit misstates the statement of work; the rtl
+check's register item on the synchroniser of the Gray count's merged top
+bit; and three items where the sign-off command cannot serve the design
+(`tool:` rows), each with the project's own check that stands in (see
+[Status](#status)). A fourth round that tried clock repeaters at those
+registers was rejected (`runs/rru_top_eco4.rst`). Every open item is in
+`signoff/pending`.
 
 ## Targets and results
 
@@ -41,21 +47,21 @@ routed layout of the flow of b26a908).
 | Mutants caught (all, control) | 85% and 70% | 30 of 30, 20 of 20 | 28 of 30, 20 of 20 | partition: its recorded run; top: `make ci` on a clean clone of 7a461bd; survivors in `doc/verification.rst` |
 | Line and branch coverage | 90% | 100%, 100% | 100%, 100% | same runs, and the top's recorded run of 459c3a3; coverage is part of `make ci` |
 | Synthesized cells | 50,000 and 32,000 ceilings | 29,669 | 14,914 own | sign-off `size`; `runs/synthesis.rst` |
-| Setup slack, slow corner (sign-off) | 0 | +6.5 ps | -1.5 ps (1 endpoint; -8.8 ps after the first repair round, -74.6 ps before any) | partition: its recorded run; top: the recorded sign-off of the layout after the second repair round (`runs/rru_top_eco2.rst`, make top-eco2 of 877617e with its violation-net step of 28aa0c0) |
-| Hold slack, fast corner (sign-off) | 0 | +0.15 ps, every mode | -0.8 ps (1 endpoint, `u_link0/cli_rsp_ready`; -14.4 ps on 24 after the first round); in shift and capture the 524 partition inputs from the ports at every corner, counted from the ideal clock edge (`tool:` rows) | same |
+| Setup slack, slow corner (sign-off) | 0 | +6.5 ps | +1.6 ps (-1.5 ps after the second repair round, -8.8 ps after the first, -74.6 ps before any) | partition: its recorded run; top: the recorded sign-off of the layout after the third repair round (`runs/rru_top_eco3.rst`, `make -o top-eco2 top-eco3` of 6828828) |
+| Hold slack, fast corner (sign-off) | 0 | +0.15 ps, every mode | +0.8 ps in func and bist (-0.8 ps after the second round); in shift and capture the 524 partition inputs from the ports at every corner, counted from the ideal clock edge (`tool:` rows) | same |
 | Slew, load, fanout (sign-off `electrical`) | Liberty and SDC | pass | pass | same |
 | Clock slew and port skew (sign-off `clocks`) | 60 ps at TT, 45 ps | pass | port skew passes; clock slew 221 ps at TT on the three moved port registers | same |
-| Router violations, global route overflow | 0 | 0, 0 | 0 after the second round's violation-net step, 0 | `runs/rru_top_eco2.rst` |
-| DRC, LVS (sign-off) | clean | pass, pass | pass (on the deck's sampled windows), pass | the recorded sign-off after the second round (`runs/rru_top_eco2.rst`) |
-| Gate-level bench, equivalence, crossings (sign-off) | pass | pass, pass, pass | pass (18 of 18), fail only on the partitions' scan_in pins (a `tool:` row), pass | the recorded sign-off after the second round (`runs/rru_top_eco2.rst`) |
-| Static IR at 1.0 x (sign-off) | 0.5% and 1.9% | pass (72.75 mW) | 3.78% VDD, 3.99% VSS, inside `u_link0`, with each SRAM at its view's power plus 1.8 mW (the locked limit misstates the statement of work, see Status) | partition: its recorded run; top: the recorded sign-off after the second round (`runs/rru_top_eco2.rst`) |
-| Static IR at 1.25 x and in shift, summed (own script) | 3% |  | 2.78% and 1.62% (VDD), 2.81% and 1.67% (VSS), with 1.8 mW an SRAM as the statement of work takes it; stands in for sign-off's ir (see Status) | `make check-ir` on the repaired layouts of both levels |
-| Hold buffers | under 8% of cell area | 3.50% (2,284, the repair's 5 included) | 3.51% (1,172, both repair rounds' cells included) | `scripts/checks/vt_hold.py` of c1f8199 on the final layouts of both levels |
+| Router violations, global route overflow | 0 | 0, 0 | 0 after the second round's violation-net step, 0; the third round routes nothing | `runs/rru_top_eco2.rst`, `runs/rru_top_eco3.rst` |
+| DRC, LVS (sign-off) | clean | pass, pass | pass (on the deck's sampled windows), pass | the recorded sign-off after the third round (`runs/rru_top_eco3.rst`) |
+| Gate-level bench, equivalence, crossings (sign-off) | pass | pass, pass, pass | pass (18 of 18), fail only on the partitions' scan_in pins (a `tool:` row), pass | the recorded sign-off after the third round (`runs/rru_top_eco3.rst`) |
+| Static IR at 1.0 x (sign-off) | 0.5% and 1.9% | pass (72.75 mW) | 3.78% VDD, 3.99% VSS, inside `u_link0`, with each SRAM at its view's power plus 1.8 mW (the locked limit misstates the statement of work, see Status) | partition: its recorded run; top: the recorded sign-off after the third round (`runs/rru_top_eco3.rst`) |
+| Static IR at 1.25 x and in shift, summed (own script) | 3% |  | 2.78% and 1.62% (VDD), 2.81% and 1.67% (VSS), with 1.8 mW an SRAM as the statement of work takes it; stands in for sign-off's ir (see Status) | `make check-ir` on the final layouts of both levels (the top's third round) |
+| Hold buffers | under 8% of cell area | 3.50% (2,284, the repair's 5 included) | 3.51% (1,172, the repair rounds' cells included) | `scripts/checks/vt_hold.py` of c1f8199 on the final layouts of both levels (the top's third round) |
 | SLVT cells | at most 25% | 5.1% | 7.3% | same |
 | Partition outline, utilization | 2:1 at 52% | 174.96 x 87.48 um, 48.0% of the core on the final layout | 40.7% of the top's region | sign-off `placement`; `scripts/check_floorplan.py` on the final layouts |
 | Channels between partitions | at most 10 um | | 8.208 um | `runs/rru_top_place.rst` |
-| Scan shift, 16 chains | every chain | 16 of 16 on the repaired partition | 16 of 16 through all five levels, on the top after its second round | `make scan-sim-link`, `make scan-sim-top` (22 passed) |
-| Flat timing across the hierarchy (own script) | 0 | partition-internal paths equal its own figures | func SS setup -19.8 ps between the levels and +7.5 ps inside the top; FF hold -8.3 ps between the levels and +3.9 ps inside the top; shift and capture hold +9.6 ps at SS and +0.1 ps at FF | `make project-checks` on the final layouts of both levels, script of c1f8199, sign-off's extraction |
+| Scan shift, 16 chains | every chain | 16 of 16 on the repaired partition | 16 of 16 through all five levels, on the top after its third round | `make scan-sim-link`, `make scan-sim-top` (22 passed) |
+| Flat timing across the hierarchy (own script) | 0 | partition-internal paths equal its own figures | func SS setup -19.8 ps between the levels (-2,329.5 ps in all) and +7.5 ps inside the top; FF hold -6.1 ps between the levels (-28.8 ps in all) and +3.9 ps inside the top; shift and capture hold +9.6 ps at SS and +0.1 ps at FF | `make check-flat-timing` on the final layouts of both levels (the top's third round), script of c1f8199, sign-off's extraction |
 | Four-state reset simulation | no unknown control output | pass | pass | `make reset-sim` (60 passed) |
 | Protocol models | no error or deadlock | both pass | | `make model` |
 
@@ -97,6 +103,8 @@ The test command is `make ci`, which `.ci/run` calls after installing pytest.
 | `make link-place`, `make link-final`, `make link-eco` | the partition through placement, to GDS, or repaired after routing |
 | `make link-abstract` | the partition's LEF and Liberty views, one corner a session, from its repaired layout |
 | `make top-place`, `make top-final`, `make top-eco` | the same for the top, on the partition's views |
+| `make top-eco2`, `make top-eco3` | the top's second and third post-route repair rounds; the third gives the final layout (`make -o top-eco2 top-eco3` runs it alone) |
+| `make top-eco4` | a fourth round, tried and rejected (`runs/rru_top_eco4.rst`); `make signoff` does not run it |
 | `make project-checks` | the project's own layout scripts on the latest stage of both levels (the repaired layouts in this revision's runs); `CHECK_STAGE_RRU_TOP=6_final` in the environment takes the top's routed layout before its repair |
 | `make flow-final-pictures` | the layout pictures of both final layouts (`FINAL_TOP_ODB` picks the top's database) |
 
@@ -140,24 +148,29 @@ What is closed:
   check passed", about 135 minutes with `CI_JOBS=3 CI_FLOW_CORES=4` beside
   the top's second repair round). Later commits change flow scripts, project
   checks and records that CI does not run, the pending list and this file.
-- The top after two repair rounds after routing (`runs/rru_top_eco.rst`,
-  `runs/rru_top_eco2.rst`): routed with no router violation, and sign-off's
-  electrical, port skew, routing and LVS pass; setup and hold each miss on
-  one endpoint by under 2 ps.
+- The top after three repair rounds after routing (`runs/rru_top_eco.rst`,
+  `runs/rru_top_eco2.rst`, `runs/rru_top_eco3.rst`): routed with no router
+  violation; sign-off's setup and hold pass in func and bist at every
+  corner (+1.6 ps and +0.8 ps), and electrical, port skew, routing, LVS, DRC
+  and gatesim pass. The third round (`make -o top-eco2 top-eco3`, one go,
+  8 minutes) changed only the flavour of three buffers that clock `u_link0`
+  alone, judging each corner in a session of its own as sign-off does.
 
 What is open (each stands in `signoff/pending`):
 
-- The top after its second repair round (`build/flow/rru_top/eco2`,
-  `runs/rru_top_eco2.rst`) misses setup by 1.5 ps on one endpoint
-  (`u_link0/done_slot[2]` into the hazard unit), hold at FF by 0.8 ps on
-  `u_link0/cli_rsp_ready` (its input path has no setup room for a hold cell),
-  and the clock slew limit at the three port registers whose first-round
-  clock buffers the round took out (221 ps at TT against 60 ps); port skew
-  now passes. The round's stage (`make top-eco2`) ran its repair in one
-  session of 877617e's scripts with the access-point retry and abutting-net
-  routing of 28aa0c0, and its violation-net step (`flow/eco_reroute.tcl`)
-  was run by hand with the stage's own command, since the step was written
-  while the round ran; the stage's stamp was then written for those inputs.
+- The top's final layout (`build/flow/rru_top/eco3`) misses the clock slew
+  limit at the three port registers whose first-round clock buffers the
+  second round took out (221 ps at TT against 60 ps); port skew passes,
+  with those registers at its late end (45.05 ps at FF against 45.45 ps).
+  A fourth round put clock repeaters at them (`runs/rru_top_eco4.rst`): their
+  slew met the limit, but they came later, and routing a twelve-load clock
+  net again whole broke hold on 40 endpoints (-19.6 ps) and port skew, so
+  it was rejected.
+- The second round's stage (`make top-eco2`) ran its repair in one session
+  of 877617e's scripts with the access-point retry and abutting-net routing
+  of 28aa0c0, and its violation-net step (`flow/eco_reroute.tcl`) was run by
+  hand with the stage's own command, since the step was written while the
+  round ran; the stage's stamp was then written for those inputs.
 - The fifth run was not rebuilt by `make` end to end: its detailed route ran
   through `make top-orfs` with its iterations capped after the first stubborn
   pass, which needed 48 GB (a swap file was added by hand to let it finish),
@@ -186,9 +199,22 @@ What is open (each stands in `signoff/pending`):
     `power.macro_mw` adds 1.8 mW to each SRAM view's own power (62.9 mW for a
     partition's eight SRAMs). The project's IR script, with 1.8 mW an SRAM,
     stands in (`doc/verification.rst`).
-- `rtl` also leaves one register undecided, `u_ring_node.held_byte[0]`.
+- `rtl`'s register item fails on `u_regs.g_sync[22].u_sync.first_stage`,
+  which synchronises the Gray count's top bit: in the layout netlist it
+  reads the binary count's top bit that synthesis kept for both (listed
+  under `[[retimed]]`; equal in every reachable state, not proved here). The
+  check's points list also leaves `u_ring_node.held_byte[0]` and
+  `held_byte[2]` undecided.
 - Flat timing reads the paths between the levels worse than the two-level
-  sign-off does: on the final layouts, func setup -19.8 ps and FF hold
-  -8.3 ps between the levels, where sign-off reads -1.5 ps and -0.8 ps.
-- `make signoff` has not run end to end from a clean checkout, and `make
-  top-eco2` has not run its whole stage in one go.
+  sign-off does: on the final layouts, func setup -19.8 ps (from the
+  `cli1_rsp_ready` port into `u_link1`'s response port registers) and FF
+  hold -6.1 ps (from `u_link3/alloc_ready` into dispatch stage 3) between
+  the levels, where sign-off passes with +1.6 ps and +0.8 ps. On the
+  `cli*_rsp_ready` ports flat timing misses setup and hold at once, so a
+  delay on the top's side cannot mend both; the partitions' paths from
+  that input want to be shorter.
+- `make signoff` has not run end to end from a clean checkout (the top
+  alone takes longer than a working session: its detailed route took over
+  two hours), and `make top-eco2` has not run its whole stage in one go.
+  The top's stages before its repair rounds have no current stamps, so
+  `make` would build the top again from its floorplan.
