@@ -341,7 +341,13 @@ the RTL's next state, which reads the Gray register, with the netlist's,
 which reads the binary one, and does not pair them. Read in the check's
 points list and the netlist; no proof of the equality was run here. The
 same list leaves ``u_ring_node.held_byte[0]`` and ``held_byte[2]``
-undecided, which have not been read.
+undecided. Read in the RTL only: at byte 2 of a read frame these registers
+take bits of the ring's register read mux, whose misaligned count bits are
+the binary form of the synchronised Gray count, XOR chains of up to 16 bits
+(``count[b] = ^count_gray[15:b]`` in the top's register block). The check
+runs ABC's ``&fraig`` and ``&sat`` with a conflict limit of 100
+(``rtl/abc.log.cmd`` of the run), which such chains can exceed; that this is
+why they stay undecided has not been shown.
 
 The post-route repair's retry after a pin without access point (DRT-1231,
 ``flow/eco_cells.tcl``) was written after the top's repair stopped on one and
