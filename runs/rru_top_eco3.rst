@@ -206,3 +206,14 @@ Open after this round
 - IR (limit row), and the ``tool:`` rows for equiv and rtl on the scan_in
   pins and for shift and capture hold on the partition inputs; rtl's
   register item on the synchroniser of the Gray count's top bit.
+
+In the two worst crossing paths of the flat reports, the capturing
+flip-flop inside the partition sees the clock at 613.3 ps at SS
+(``u_link1/u_cli_rsp_port.out_data[9]``) and 443.8 ps at FF
+(``u_link0/u_release.ready_seen``), where sign-off's mean of the top's port
+registers is 626.7 ps and 370.3 ps: 13 ps before it at SS and 74 ps after
+it at FF. Budgets that fit one corner then miss at the other. A likely
+cause, not measured, is that the partitions' clock branches run through the
+long wires of the wire buffers (``clock_balance_157414`` alone takes 61.8 ps
+at FF), whose delay scales less between corners than the top tree's buffers
+do.

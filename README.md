@@ -189,7 +189,8 @@ What is open (each stands in `signoff/pending`):
     the command's port reference leaves hardened blocks out, so the budget
     counts from the ideal clock edge. Flat timing counts those clocks'
     budgets from the partition's own flip-flops and reads those modes' hold
-    at SS at +7.9 ps. On the second round's layout the same 524 endpoints
+    at +9.6 ps at SS and +0.1 ps at FF on the final layouts. On the second
+    round's layout the same 524 endpoints
     miss at FF too, endpoint for endpoint, so those rows are `tool:` rows
     as well.
   - The partitions' scan_in pins in `equiv` and `rtl` (`tool:`): `[[inserted]]`
@@ -212,7 +213,12 @@ What is open (each stands in `signoff/pending`):
   the levels, where sign-off passes with +1.6 ps and +0.8 ps. On the
   `cli*_rsp_ready` ports flat timing misses setup and hold at once, so a
   delay on the top's side cannot mend both; the partitions' paths from
-  that input want to be shorter.
+  that input want to be shorter. In the two worst paths the partition's
+  capturing flip-flop sees the clock 13 ps before the mean of the top's
+  port registers at SS and 74 ps after it at FF (`runs/rru_top_eco3.rst`);
+  a likely cause, not measured, is that the partitions' clock branches run
+  through long wires whose delay scales less between corners than the top
+  tree's buffers do.
 - `make signoff` has not run end to end from a clean checkout (the top
   alone takes longer than a working session: its detailed route took over
   two hours), and `make top-eco2` has not run its whole stage in one go.
