@@ -214,6 +214,6 @@ flip-flop inside the partition sees the clock at 613.3 ps at SS
 registers is 626.7 ps and 370.3 ps: 13 ps before it at SS and 74 ps after
 it at FF. Budgets that fit one corner then miss at the other. A likely
 cause, not measured, is that the partitions' clock branches run through the
-long wires of the wire buffers (``clock_balance_157414`` alone takes 61.8 ps
-at FF), whose delay scales less between corners than the top tree's buffers
+long wires of the wire buffers (``clock_balance_157414``, with the wire
+behind it, took 61.8 ps at FF in the second round's flat report), whose delay scales less between corners than the top tree's buffers
 do.
