@@ -42,10 +42,10 @@ routed layout of the flow of b26a908).
 
 | Target | Limit | rru_link | rru_top | Run |
 | --- | --- | --- | --- | --- |
-| Testbench on RTL | 9 runs pass | pass | pass | sign-off `bench`: partition in its recorded run, top in its recorded run of 459c3a3 |
+| Testbench on RTL | 9 runs pass | pass | pass | sign-off `bench`: partition in its recorded run, top in its recorded run on the third round's layout (`runs/rru_top_eco3.rst`) |
 | Link throughput (`bench_link_gbps`) | at least 140.0 | 140.8 | 140.8 | workload run, same |
-| Mutants caught (all, control) | 85% and 70% | 30 of 30, 20 of 20 | 28 of 30, 20 of 20 | partition: its recorded run; top: `make ci` on a clean clone of 7a461bd; survivors in `doc/verification.rst` |
-| Line and branch coverage | 90% | 100%, 100% | 100%, 100% | same runs, and the top's recorded run of 459c3a3; coverage is part of `make ci` |
+| Mutants caught (all, control) | 85% and 70% | 30 of 30, 20 of 20 | 28 of 30, 20 of 20 | partition: its recorded run; top: its recorded run on the third round's layout, and `make ci` on a clean clone of 7a461bd; survivors in `doc/verification.rst` |
+| Line and branch coverage | 90% | 100%, 100% | 100%, 100% | same runs; coverage is part of `make ci` |
 | Synthesized cells | 50,000 and 32,000 ceilings | 29,669 | 14,914 own | sign-off `size`; `runs/synthesis.rst` |
 | Setup slack, slow corner (sign-off) | 0 | +6.5 ps | +1.6 ps (-1.5 ps after the second repair round, -8.8 ps after the first, -74.6 ps before any) | partition: its recorded run; top: the recorded sign-off of the layout after the third repair round (`runs/rru_top_eco3.rst`, `make -o top-eco2 top-eco3` of 6828828) |
 | Hold slack, fast corner (sign-off) | 0 | +0.15 ps, every mode | +0.8 ps in func and bist (-0.8 ps after the second round); in shift and capture the 524 partition inputs from the ports at every corner, counted from the ideal clock edge (`tool:` rows) | same |
