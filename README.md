@@ -144,10 +144,12 @@ What is closed:
   grid, crossings, power, bench and coverage checks
   (`runs/rru_top_signoff2.rst`) and gatesim, and its 16 chains shift through
   all five levels.
-- `.ci/run` passes on a clean clone of 877617e with an empty HOME ("ci: every
-  check passed", about 135 minutes with `CI_JOBS=3 CI_FLOW_CORES=4` beside
-  the top's second repair round). Later commits change flow scripts, project
-  checks and records that CI does not run, the pending list and this file.
+- `.ci/run` passes on a clean clone of 64455d4 with an empty HOME ("ci: every
+  check passed", 126 minutes with `CI_JOBS=3 CI_FLOW_CORES=4` beside the
+  project checks and a rebuild of the partition). Later commits change
+  records, the verification guide, the pending list's flat timing row and
+  this file; the pending list was read back by `signoff run --only
+  lock,design`.
 - The top after three repair rounds after routing (`runs/rru_top_eco.rst`,
   `runs/rru_top_eco2.rst`, `runs/rru_top_eco3.rst`): routed with no router
   violation; sign-off's setup and hold pass in func and bist at every
