@@ -371,3 +371,13 @@ extracted parasitics at 6_final.
      - 0 (router, after 4 passes)
      - 4 clock repeaters; the three registers' clock slew met, port skew and hold broken
      - ``rru_top_eco4.rst``
+   * - ``rru_link``
+     - 773631b (``make link-abstract`` on a fresh clone, one go, 110 minutes)
+     - eco, views
+     - +6.5 ps (flow's final report, as the main build's)
+     - 0
+     - +0.1 ps (flow's final report)
+     - 0
+     - 0 (router)
+     - databases byte for byte those of the main build
+     - ``rru_link_clean.rst``

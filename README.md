@@ -224,5 +224,10 @@ What is open (each stands in `signoff/pending`):
 - `make signoff` has not run end to end from a clean checkout (the top
   alone takes longer than a working session: its detailed route took over
   two hours), and `make top-eco2` has not run its whole stage in one go.
+  Its partition part has: `make link-abstract` on a fresh clone of 773631b
+  rebuilt the partition in 110 minutes, with the same floorplan, placement,
+  tree, routed and repaired databases, netlist and LEF byte for byte, and a
+  GDS, SPEF and Liberty views that differ only in dates and in the order of
+  one pin's timing groups (`runs/rru_link_clean.rst`).
   The top's stages before its repair rounds have no current stamps, so
   `make` would build the top again from its floorplan.
