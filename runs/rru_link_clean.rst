@@ -42,6 +42,13 @@ What differs, read in the files:
   is byte for byte the same.
 
 So the committed files rebuild the partition's layout exactly from a clean
-checkout. The partition's sign-off on the clean checkout's build (``signoff
-run signoff/rru_link.toml -j 12`` in the clone) is recorded below if it
-finished within this session.
+checkout.
+
+``signoff run signoff/rru_link.toml -j 12`` in the clone, on that build, was
+stopped after 45 minutes, at the end of the working session, while its
+mutants check ran. By then 25 checks had passed and none had failed:
+placement, size, grid, structure, design, equiv, macros, lvs, parasitics,
+electrical, slack, corners, crossings, coverage, rtl, exceptions,
+constrained, clocks, sdc, routing, drc, power, bench, gatesim and ir (lock
+N/A, since the clone has no lock to compare). Mutants, levels and goals did
+not finish, so the run gave no verdict.

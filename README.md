@@ -228,6 +228,8 @@ What is open (each stands in `signoff/pending`):
   rebuilt the partition in 110 minutes, with the same floorplan, placement,
   tree, routed and repaired databases, netlist and LEF byte for byte, and a
   GDS, SPEF and Liberty views that differ only in dates and in the order of
-  one pin's timing groups (`runs/rru_link_clean.rst`).
+  one pin's timing groups (`runs/rru_link_clean.rst`). Its sign-off there
+  was stopped at the session's end during mutants, with 25 checks passed
+  and none failed.
   The top's stages before its repair rounds have no current stamps, so
   `make` would build the top again from its floorplan.
