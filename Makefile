@@ -15,6 +15,7 @@ BUILD := build
 -include flow/flow.mk
 -include flow/scan/scan.mk
 -include scripts/checks.mk
+-include scripts/analysis/analysis.mk
 
 .PHONY: help lock design-bench early ci signoff
 

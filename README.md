@@ -106,6 +106,7 @@ The test command is `make ci`, which `.ci/run` calls after installing pytest.
 | `make top-eco2`, `make top-eco3` | the top's second and third post-route repair rounds; the third gives the final layout (`make -o top-eco2 top-eco3` runs it alone) |
 | `make top-eco4` | a fourth round, tried and rejected (`runs/rru_top_eco4.rst`); `make signoff` does not run it |
 | `make project-checks` | the project's own layout scripts on the latest stage of both levels (the repaired layouts in this revision's runs); `CHECK_STAGE_RRU_TOP=6_final` in the environment takes the top's routed layout before its repair |
+| `make clock-pins` | the clock arrival and slew of the registers in the top's clock slew item, and of the leaf buffers around them, from sign-off's own timing session (`ANALYSIS_CORNER=SS`, `TT` or `FF`, default `FF`) |
 | `make flow-final-pictures` | the layout pictures of both final layouts (`FINAL_TOP_ODB` picks the top's database) |
 
 Every flow stage reruns only when the content of its inputs changes, and every
