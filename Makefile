@@ -16,6 +16,7 @@ BUILD := build
 -include flow/scan/scan.mk
 -include scripts/checks.mk
 -include scripts/analysis/analysis.mk
+-include flow/probe/probe.mk
 
 .PHONY: help lock design-bench early ci signoff
 

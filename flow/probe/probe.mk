@@ -1,0 +1,31 @@
+# Tree probe of the top from its placement, under build/flow/rru_top/probe_north:
+# the north strip's register sinks on PROBE_NORTH_SECTIONS roots of their own,
+# each behind PROBE_NORTH_DELAY delay buffers,
+# then the balance step, and the arrival spread of the probe and of the top's
+# own tree at both corners. It reads the top's placement and tree as they stand
+# and runs nothing before them.
+PROBE_NORTH = $(FLOW_BUILD)/rru_top/probe_north
+PROBE_NORTH_SECTIONS ?= 1
+PROBE_NORTH_DELAY ?= 0
+PROBE_NORTH_ORFS = $(call flow_orfs,rru_top) $(TOP_CTS_SETTINGS) \
+  RESULTS_DIR=$(PROBE_NORTH)/results LOG_DIR=$(PROBE_NORTH)/logs \
+  REPORTS_DIR=$(PROBE_NORTH)/reports OBJECTS_DIR=$(PROBE_NORTH)/objects
+
+.PHONY: top-probe-north
+top-probe-north:
+	rm -rf $(PROBE_NORTH) && mkdir -p $(PROBE_NORTH)/results $(PROBE_NORTH)/logs $(PROBE_NORTH)/reports
+	cp $(call flow_results,rru_top)/3_place.odb $(call flow_results,rru_top)/3_place.sdc \
+	  $(call flow_results,rru_top)/scan_chains.json $(call flow_results,rru_top)/mem.json \
+	  $(call flow_results,rru_top)/clock_period.txt $(PROBE_NORTH)/results/
+	cp -r $(FLOW_BUILD)/rru_top/objects $(PROBE_NORTH)/objects
+	$(PROBE_NORTH_ORFS) PRE_CTS_TCL=$(FLOW_ROOT)/flow/probe/north_roots.tcl \
+	  PROBE_NORTH_SECTIONS=$(PROBE_NORTH_SECTIONS) PROBE_NORTH_DELAY=$(PROBE_NORTH_DELAY) do-4_1_cts
+	$(PROBE_NORTH_ORFS) RUN_SCRIPT=$(FLOW_ROOT)/flow/clock_balance.tcl RUN_LOG_NAME_STEM=4_1_balance run
+	for corner in slow fast; do \
+	  $(PROBE_NORTH_ORFS) CORNERS=$$corner PROBE_ODB=$(call flow_results,rru_top)/4_1_cts.odb \
+	    NUM_CORES=1 RUN_SCRIPT=$(FLOW_ROOT)/flow/probe/tree_spread.tcl RUN_LOG_NAME_STEM=spread_top_$$corner run && \
+	  $(PROBE_NORTH_ORFS) CORNERS=$$corner PROBE_ODB=$(PROBE_NORTH)/results/4_1_cts.odb \
+	    NUM_CORES=1 RUN_SCRIPT=$(FLOW_ROOT)/flow/probe/tree_spread.tcl RUN_LOG_NAME_STEM=spread_probe_$$corner run \
+	  || exit 1; \
+	done
+	grep -h '^tree_spread:' $(PROBE_NORTH)/logs/spread_*.log
