@@ -44,11 +44,22 @@ What differs, read in the files:
 So the committed files rebuild the partition's layout exactly from a clean
 checkout.
 
-``signoff run signoff/rru_link.toml -j 12`` in the clone, on that build, was
-stopped after 45 minutes, at the end of the working session, while its
-mutants check ran. By then 25 checks had passed and none had failed:
-placement, size, grid, structure, design, equiv, macros, lvs, parasitics,
-electrical, slack, corners, crossings, coverage, rtl, exceptions,
-constrained, clocks, sdc, routing, drc, power, bench, gatesim and ir (lock
-N/A, since the clone has no lock to compare). Mutants, levels and goals did
-not finish, so the run gave no verdict.
+A first ``signoff run signoff/rru_link.toml -j 12`` in the clone was stopped
+after 45 minutes, at the end of a working session, while its mutants check
+ran, with 25 checks passed and none failed.
+
+The next session ran it again in full, ``signoff run signoff/rru_link.toml
+-j 6`` in the clone of 1cd3185 (whose files differ from 773631b only in
+records and the README), beside the top's rebuild in the same clone. It took
+76 minutes, 63 of them in the mutants check:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 4553 s
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   SIGNOFF PASS rru_link: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   figures: ... setup_slack_ns=0.006494 hold_slack_ns=0.00015 ...
+
+The verdict and figures equal the main build's recorded sign-off. The lock
+is not compared there, because the clone has none to compare.

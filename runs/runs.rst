@@ -381,3 +381,13 @@ extracted parasitics at 6_final.
      - 0 (router)
      - databases byte for byte those of the main build
      - ``rru_link_clean.rst``
+   * - ``rru_top``
+     - 0590e94, the tree probe (``make top-probe-north``, four runs on the main build's placement)
+     - 4_1_cts (probe, not kept)
+     - not timed
+     - 
+     - not timed
+     - not routed
+     - not routed
+     - register clock arrival spread (5% to 95%) at FF 90.6 to 49.5 ps and at SS 102.4 to 66.2 ps with the north strip on a root of its own behind two delay buffers
+     - ``rru_top_tree_probe.rst``

@@ -1,0 +1,140 @@
+rru_top tree probe: the north strip on a root of its own
+=========================================================
+
+The top's clock slew item and its port skew margin both sit in the strip
+north of the partitions. That strip holds 1,489 of the top's 4,271
+register clock pins of ``clk`` in a band 795 um long and 7.5 um high, among
+them the dispatch stages' port registers. The rest sit in the channel
+between ``u_link1`` and ``u_link2``, where the queue macros are.
+
+Where the three registers stand
+-------------------------------
+
+``make clock-pins`` reads sign-off's own timing session of the third
+round's layout (mode func, corner FF, arrivals taken halfway between the
+early and late edge as the port skew check counts them):
+
+.. code-block:: text
+
+   clock_pins: clk, 4273 register clock pins, mean arrival 369.9 ps
+   clock_pins: u_dispatch.g_stage[0].u_stage.skid_data[6]$_DFF_P_ at (47.9, 97.3) on net7390 from wire7391 at 134.3 um
+   clock_pins:   early 388.0 late 442.7 middle 415.3 ps (+45.4 from the mean), slew 216.2 ps
+   clock_pins:   clkbuf_leaf_1_top_clk_regs         8.9 um away, 16 registers at 449.1 ps (+79.2 from the mean)
+   clock_pins:   clkbuf_leaf_2_top_clk_regs        19.0 um away, 15 registers at 407.1 ps (+37.2 from the mean)
+   clock_pins: u_dispatch.g_stage[3].u_stage.skid_data[80]$_DFF_P_ at (631.9, 99.0) on net7392 from wire7393 at 216.1 um
+   clock_pins:   early 385.7 late 435.6 middle 410.6 ps (+40.7 from the mean), slew 221.7 ps
+   clock_pins:   clkbuf_leaf_86_top_clk_regs        7.5 um away, 16 registers at 493.6 ps (+123.6 from the mean)
+
+Each register hangs on the far end of a wire-buffered trunk net, the one
+that feeds the leaf buffers around it. The leaves of that stretch of the
+strip clock their registers 37 to 126 ps after the mean, so no leaf near
+the register is early enough for the port skew limit (45.45 ps). A buffer
+at the register adds its own delay, as the fourth round showed. The
+register of stage 0 is 0.4 ps inside that limit at FF.
+
+Probe
+-----
+
+``make top-probe-north`` runs the tree step again on the top's placement
+(the main build's, under the final layout), with a hook
+(``flow/probe/north_roots.tcl``) that first moves the north strip's sinks of
+the register clock net onto a ``BUFx12`` root of their own, behind
+``PROBE_NORTH_DELAY`` ``BUFx4`` delay buffers. The balance step follows as in
+the flow. ``flow/probe/tree_spread.tcl`` then reads the clock arrival at
+every register clock pin of ``clk`` from placement parasitics, one corner a
+session, for the probe and for the top's own tree. The port registers are
+those on paths from the data inputs or to the outputs. Each row below is one
+run of the target (``FLOW_CORES=4``), with the named settings:
+
+.. list-table:: Arrival spread at FF, 5% to 95% of the pins (ps)
+   :header-rows: 1
+
+   * - Tree
+     - All
+     - Channel
+     - North strip
+     - Port registers from the mean
+   * - top's own
+     - 90.6
+     - 54.6
+     - 120.8
+     - -23.3 to +24.7
+   * - north root, no delay
+     - 57.1
+     - 22.0
+     - 54.2
+     - +7.2 to +15.8
+   * - north root, 2 delay buffers
+     - 49.5
+     - 15.0
+     - 54.4
+     - +3.8 to +12.3
+   * - north root, 3 delay buffers
+     - 52.6
+     - 18.4
+     - 54.4
+     - +2.0 to +10.5
+   * - two north roots, 2 delay buffers
+     - 61.5
+     - 55.4
+     - 69.6
+     - -30.9 to +29.8
+
+.. list-table:: Arrival spread at SS, 5% to 95% of the pins (ps)
+   :header-rows: 1
+
+   * - Tree
+     - All
+     - Channel
+     - North strip
+     - Port registers from the mean
+   * - top's own
+     - 102.4
+     - 75.6
+     - 150.6
+     - -26.1 to +12.4
+   * - north root, no delay
+     - 105.0
+     - 39.2
+     - 74.3
+     - +16.2 to +28.1
+   * - north root, 2 delay buffers
+     - 66.2
+     - 18.1
+     - 60.1
+     - +9.0 to +20.9
+   * - north root, 3 delay buffers
+     - 74.3
+     - 31.8
+     - 60.2
+     - +5.8 to +17.7
+   * - two north roots, 2 delay buffers
+     - 83.6
+     - 71.7
+     - 91.1
+     - -44.7 to +31.8
+
+With its own root, the strip gets a tree of its own shape, and its spread
+halves. Without delay its registers come 29 ps (FF) to 60 ps (SS) before
+the channel's, and that gap is cell delay, since it doubles from FF to SS.
+Two delay buffers close most of it at both corners, and the whole spread
+drops from 91 to 50 ps at FF and from 102 to 66 ps at SS. A third buffer
+overshoots, and the balance step then moves the other groups later. Two
+roots, one for each half of the strip, stand far from the clock
+multiplexer and each gets a long wire, which spreads the channel as well.
+
+What it shows, and what was not checked
+---------------------------------------
+
+The north strip's spread comes from the tree builder, which builds one tree
+over the strip and the channel together. A root of its own for the strip,
+with two delay buffers, keeps every port register within 21 ps of the mean
+at both corners before routing, against 26 ps in the top's own tree, whose
+three worst port registers were past 45 ps after routing, before any
+repair round. This is the change proposed for the top's next tree.
+
+These figures come from placement parasitics, before the tree's repair,
+the global and detailed route and the rounds after routing. Slew at the
+register clock pins was not read at TT, hold buffers were not counted, and
+the crossing paths into the partitions were not timed. The probe is not
+part of ``make signoff``.
