@@ -123,6 +123,38 @@ overshoots, and the balance step then moves the other groups later. Two
 roots, one for each half of the strip, stand far from the clock
 multiplexer and each gets a long wire, which spreads the channel as well.
 
+The probe's tree after the repair
+---------------------------------
+
+``make top-probe-north-grt`` then ran the flow's repair after the tree
+(``flow/cts_repair.tcl``) on the probe with two delay buffers, from the
+same placement (the clean checkout's, whose tree step gives the same
+spread as the main build's, figure for figure). It left hold far short:
+
+.. code-block:: text
+
+   probe (north root, 2 delay buffers)
+     [INFO RSZ-0046] Found 1002 endpoints with hold violations.
+             0 |       0 |       0 |            0 |    +0.0% | -382.475 | -34688.332 | scan_lockup_15/D
+     slow  setup wns     -0.4 ps  tns       -0.4 ps  hold wns   -382.5 ps
+     fast  setup wns    227.2 ps  tns        0.0 ps  hold wns   -238.9 ps
+     hold buffers 1442 (147.2 um2, 4.5% of cell area)
+   top's own tree
+     [INFO RSZ-0046] Found 822 endpoints with hold violations.
+     slow  setup wns     -7.3 ps  tns       -8.9 ps  hold wns      3.1 ps
+     fast  setup wns    221.6 ps  tns        0.0 ps  hold wns     -9.9 ps
+     hold buffers 960 (97.9 um2, 3.1% of cell area)
+
+In the probe's run the tree step made two copies of the top's clock
+multiplexer (nets ``clonenet_1_top_clk`` with 41 sinks and
+``clonenet_2_top_clk`` with 13), which the top's own tree step does not.
+The worst hold path is a scan hop from stage 3's ``out_data[13]`` into the
+lockup latch ``scan_lockup_15``: the flip-flop hangs on a copy of the
+multiplexer behind a chain of nineteen delay buffers that the tree
+builder added for it, the latch on the north root. What made the copies
+was not found. The global route that followed was stopped, since it would
+only have repaired hold on a broken tree.
+
 What it shows, and what was not checked
 ---------------------------------------
 
@@ -131,7 +163,9 @@ over the strip and the channel together. A root of its own for the strip,
 with two delay buffers, keeps every port register within 21 ps of the mean
 at both corners before routing, against 26 ps in the top's own tree, whose
 three worst port registers were past 45 ps after routing, before any
-repair round. This is the change proposed for the top's next tree.
+repair round. This is the change proposed for the top's next tree, once the copies of
+the clock multiplexer are understood and the balance step also covers the
+north root in shift mode.
 
 These figures come from placement parasitics, before the tree's repair,
 the global and detailed route and the rounds after routing. Slew at the

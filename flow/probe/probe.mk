@@ -29,3 +29,13 @@ top-probe-north:
 	  || exit 1; \
 	done
 	grep -h '^tree_spread:' $(PROBE_NORTH)/logs/spread_*.log
+
+# The probe's tree repaired and routed globally as the flow does, after
+# make top-probe-north
+.PHONY: top-probe-north-grt
+top-probe-north-grt:
+	$(PROBE_NORTH_ORFS) RUN_SCRIPT=$(FLOW_ROOT)/flow/cts_repair.tcl RUN_LOG_NAME_STEM=4_2_cts_repair run
+	cp $(PROBE_NORTH)/results/4_2_cts_repair.odb $(PROBE_NORTH)/results/4_cts.odb
+	cp $(PROBE_NORTH)/results/4_2_cts_repair.sdc $(PROBE_NORTH)/results/4_cts.sdc
+	$(PROBE_NORTH_ORFS) $(TOP_ROUTE_SETTINGS) do-5_1_grt
+	grep -h -E 'setup wns|hold buffers' $(PROBE_NORTH)/logs/5_1_grt.log
