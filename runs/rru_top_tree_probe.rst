@@ -151,8 +151,10 @@ multiplexer (nets ``clonenet_1_top_clk`` with 41 sinks and
 The worst hold path is a scan hop from stage 3's ``out_data[13]`` into the
 lockup latch ``scan_lockup_15``: the flip-flop hangs on a copy of the
 multiplexer behind a chain of nineteen delay buffers that the tree
-builder added for it, the latch on the north root. What made the copies
-was not found. The global route that followed was stopped, since it would
+builder added for it, the latch on the north root. The copies come from
+the tree builder itself: loaded on its own, the placement with the hook and
+the flow's ``repair_clock_inverters`` that follows it has no copy. Why the
+builder made them was not found. The global route that followed was stopped, since it would
 only have repaired hold on a broken tree.
 
 What it shows, and what was not checked

@@ -107,6 +107,7 @@ The test command is `make ci`, which `.ci/run` calls after installing pytest.
 | `make top-eco4` | a fourth round, tried and rejected (`runs/rru_top_eco4.rst`); `make signoff` does not run it |
 | `make project-checks` | the project's own layout scripts on the latest stage of both levels (the repaired layouts in this revision's runs); `CHECK_STAGE_RRU_TOP=6_final` in the environment takes the top's routed layout before its repair |
 | `make clock-pins` | the clock arrival and slew of the registers in the top's clock slew item, and of the leaf buffers around them, from sign-off's own timing session (`ANALYSIS_CORNER=SS`, `TT` or `FF`, default `FF`) |
+| `make top-probe-north`, `make top-probe-north-grt` | a tree probe of the top from its placement, with the north strip's registers on a root of their own (`PROBE_NORTH_SECTIONS`, `PROBE_NORTH_DELAY`), its arrival spread, then its repair and global route (`runs/rru_top_tree_probe.rst`); not part of `make signoff` |
 | `make flow-final-pictures` | the layout pictures of both final layouts (`FINAL_TOP_ODB` picks the top's database) |
 
 Every flow stage reruns only when the content of its inputs changes, and every
@@ -183,7 +184,19 @@ What is open (each stands in `signoff/pending`):
 - Port skew and the clock slew at the port registers come from the tree:
   the clock net repair put wire buffers on a few long leaf nets of the
   dispatch stages. The tree itself is unchanged; repairs after routing can
-  meet one limit or the other at those three registers, not both.
+  meet one limit or the other at those three registers, not both. Read in
+  sign-off's own FF session (`make clock-pins`), each of the three hangs on
+  the far end of a wire-buffered trunk net, and the leaves near it clock
+  their registers 37 to 126 ps after the mean, so no nearby leaf is early
+  enough for the port skew limit. A tree probe (`make top-probe-north`,
+  `runs/rru_top_tree_probe.rst`) gave the north strip's registers a root of
+  their own behind two delay buffers: before routing, the register clock
+  spread (5% to 95%) fell from 90.6 to 49.5 ps at FF and from 102.4 to
+  66.2 ps at SS, with every port register within 21 ps of the mean. The
+  flow's repair after that tree then missed hold by 382 ps at SS on a scan
+  hop into a lockup latch, next to two copies of the top's clock
+  multiplexer that the probe's tree step made for reasons not yet found, so
+  the probe is not in the flow.
 - Three items where the sign-off command cannot serve the design or a locked
   limit misstates the statement of work, each with the project's check that
   stands in (tried again with signoff 1.6d: the same):
