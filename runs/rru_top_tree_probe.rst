@@ -153,8 +153,12 @@ lockup latch ``scan_lockup_15``: the flip-flop hangs on a copy of the
 multiplexer behind a chain of nineteen delay buffers that the tree
 builder added for it, the latch on the north root. The copies come from
 the tree builder itself: loaded on its own, the placement with the hook and
-the flow's ``repair_clock_inverters`` that follows it has no copy. Why the
-builder made them was not found. The global route that followed was stopped, since it would
+the flow's ``repair_clock_inverters`` that follows it has no copy. OpenROAD's tree
+builder moves and copies clock gaters whose sinks form clusters far apart
+(its pull request "Cts clone gaters"), and the multiplexer is such a gater,
+with the north root as one more distant sink. That is the likely cause; it
+was not confirmed, and the builder has no option to turn it off. Marking the
+multiplexer as not to be touched before the tree was not tried. The global route that followed was stopped, since it would
 only have repaired hold on a broken tree.
 
 What it shows, and what was not checked
