@@ -157,9 +157,48 @@ the flow's ``repair_clock_inverters`` that follows it has no copy. OpenROAD's tr
 builder moves and copies clock gaters whose sinks form clusters far apart
 (its pull request "Cts clone gaters"), and the multiplexer is such a gater,
 with the north root as one more distant sink. That is the likely cause; it
-was not confirmed, and the builder has no option to turn it off. Marking the
-multiplexer as not to be touched before the tree was not tried. The global route that followed was stopped, since it would
+was not confirmed, and the builder has no option to turn it off. The global route that followed was stopped, since it would
 only have repaired hold on a broken tree.
+
+A second root for the scattered sinks
+-------------------------------------
+
+If the copies come from the sinks far from the channel, taking those off
+the multiplexer should stop them. Marking the multiplexer not to be touched
+(``PROBE_KEEP_MUX=1``, ``setDoNotTouch`` before the tree) did not: the run made the same two
+copies and was stopped. With ``PROBE_SIDE_ROOT=1`` the hook also moves the
+54 register sinks outside the central channel and the north strip (the
+south strip and the narrow channels between partitions) onto one more
+``BUFx12`` root at their mean position. The tree step then made no copy
+(``Clock net "clk" has 5 sinks``, as in the top's own run). Its spread, and
+the repair and global route after it (``make top-probe-north
+PROBE_NORTH_DELAY=2 PROBE_SIDE_ROOT=1``, then ``make top-probe-north-grt``):
+
+.. code-block:: text
+
+   tree_spread: all     4271 pins, mean  390.8, 5% to 95%  360.9 to  410.4 ( 49.5), min  231.4, max  438.2 ps   (FF)
+   tree_spread: 130 port registers of clk, +2.9 to +11.4 ps from the mean
+   tree_spread: all     4271 pins, mean  673.6, 5% to 95%  631.0 to  693.5 ( 62.5), min  348.6, max  712.5 ps   (SS)
+   tree_spread: 130 port registers of clk, +8.8 to +20.7 ps from the mean
+
+   4_2_cts_repair: [INFO RSZ-0046] Found 1011 endpoints with hold violations.
+   4_2_cts_repair: [INFO RSZ-0032] Inserted 1167 hold buffers.
+   4_2_cts_repair: slow  setup wns      2.5 ps  tns        0.0 ps  hold wns     12.0 ps
+   4_2_cts_repair: fast  setup wns    227.9 ps  tns        0.0 ps  hold wns    -14.1 ps
+   4_2_cts_repair: hold buffers 1464 (149.4 um2, 4.6% of cell area)
+
+   5_1_grt: M6              518030        104940           20.26%             7 /  0 / 3781
+   5_1_grt: M7              514100         19927            3.88%             0 / 11 / 1184
+   5_1_grt: [ERROR GRT-0116] Global routing finished with congestion.
+
+The latest register clock pin comes 67 ps (FF) to 98 ps (SS) earlier than
+in the top's own tree, and setup after the repair is met. But the repair
+needed half as many hold buffers again as on the top's own tree (1,464
+against 960), and global route overflowed on M6 and M7, where the top's own
+tree routes with none. Among the overflow is a clock wire of the tree
+(``net7388``, from a wire buffer in the south strip to one in the north
+strip) that crosses ``u_link2`` where no track is free. Neither was looked
+into further.
 
 What it shows, and what was not checked
 ---------------------------------------
@@ -169,9 +208,10 @@ over the strip and the channel together. A root of its own for the strip,
 with two delay buffers, keeps every port register within 21 ps of the mean
 at both corners before routing, against 26 ps in the top's own tree, whose
 three worst port registers were past 45 ps after routing, before any
-repair round. This is the change proposed for the top's next tree, once the copies of
-the clock multiplexer are understood and the balance step also covers the
-north root in shift mode.
+repair round. This is the direction proposed for the top's next tree. Before it can go
+into the flow, the copies of the clock multiplexer must be kept out (a root
+for the scattered sinks did that here), the extra hold buffers explained,
+and the tree's wires kept off the partitions, where global route overflowed.
 
 These figures come from placement parasitics, before the tree's repair,
 the global and detailed route and the rounds after routing. Slew at the

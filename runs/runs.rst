@@ -389,5 +389,5 @@ extracted parasitics at 6_final.
      - not timed
      - not routed
      - not routed
-     - register clock arrival spread (5% to 95%) at FF 90.6 to 49.5 ps and at SS 102.4 to 66.2 ps with the north strip on a root of its own behind two delay buffers
+     - register clock arrival spread (5% to 95%) at FF 90.6 to 49.5 ps and at SS 102.4 to 66.2 ps with the north strip on a root of its own behind two delay buffers; with a second root for the scattered sinks, repaired (1,464 hold buffers against 960) and routed globally: overflow 3,781 on M6 and 1,184 on M7, so not taken
      - ``rru_top_tree_probe.rst``

@@ -68,5 +68,57 @@ dict for {section iterms} $groups {
   puts [format "north_roots: %d sinks of section %d on clock_north_root_%d at x %.1f um, %d delay buffers" \
     [llength $iterms] $section $section [expr { $x / double($dbu) }] $::env(PROBE_NORTH_DELAY)]
 }
+# Mark the register clock's multiplexer not to be touched
+if { [info exists ::env(PROBE_KEEP_MUX)] && $::env(PROBE_KEEP_MUX) } {
+  [[$clock_net getFirstOutput] getInst] setDoNotTouch 1
+  puts "north_roots: [[[$clock_net getFirstOutput] getInst] getName] marked not to be touched"
+}
+
+# Hang the sinks outside the central channel and the strip on one more root,
+# so that the multiplexer drives only the channel and the roots
+if { [info exists ::env(PROBE_SIDE_ROOT)] && $::env(PROBE_SIDE_ROOT) } {
+  set channel_left 0
+  set channel_right [[$block getDieArea] xMax]
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] ne "rru_link" } {
+      continue
+    }
+    set box [$inst getBBox]
+    if { [$box xMax] < [$core xMax] / 2 } {
+      set channel_left [expr { max($channel_left, [$box xMax]) }]
+    } else {
+      set channel_right [expr { min($channel_right, [$box xMin]) }]
+    }
+  }
+  set side {}
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm [$clock_net getITerms] {
+    if { ![$iterm isInputSignal] || [string match clock_north_* [[$iterm getInst] getName]] } {
+      continue
+    }
+    set box [[$iterm getInst] getBBox]
+    if { [$box xMin] >= $channel_left && [$box xMax] <= $channel_right } {
+      continue
+    }
+    lappend side $iterm
+    set sum_x [expr { $sum_x + ([$box xMin] + [$box xMax]) / 2.0 }]
+    set sum_y [expr { $sum_y + ([$box yMin] + [$box yMax]) / 2.0 }]
+  }
+  if { [llength $side] > 0 } {
+    set root [odb::dbInst_create $block $master clock_side_root]
+    $root setLocation [expr { int($sum_x / [llength $side]) }] [expr { int($sum_y / [llength $side]) }]
+    $root setPlacementStatus PLACED
+    set net [odb::dbNet_create $block clock_side]
+    $net setSigType CLOCK
+    [$root findITerm A] connect $clock_net
+    [$root findITerm Y] connect $net
+    foreach iterm $side {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    puts "north_roots: [llength $side] sinks outside the channel on clock_side_root"
+  }
+}
 global_connect
 detailed_placement

@@ -1,12 +1,16 @@
 # Tree probe of the top from its placement, under build/flow/rru_top/probe_north:
 # the north strip's register sinks on PROBE_NORTH_SECTIONS roots of their own,
-# each behind PROBE_NORTH_DELAY delay buffers,
+# each behind PROBE_NORTH_DELAY delay buffers, and with PROBE_SIDE_ROOT the
+# sinks outside the central channel on one more root (PROBE_KEEP_MUX marks
+# the clock multiplexer not to be touched),
 # then the balance step, and the arrival spread of the probe and of the top's
 # own tree at both corners. It reads the top's placement and tree as they stand
 # and runs nothing before them.
 PROBE_NORTH = $(FLOW_BUILD)/rru_top/probe_north
 PROBE_NORTH_SECTIONS ?= 1
 PROBE_NORTH_DELAY ?= 0
+PROBE_SIDE_ROOT ?= 0
+PROBE_KEEP_MUX ?= 0
 PROBE_NORTH_ORFS = $(call flow_orfs,rru_top) $(TOP_CTS_SETTINGS) \
   RESULTS_DIR=$(PROBE_NORTH)/results LOG_DIR=$(PROBE_NORTH)/logs \
   REPORTS_DIR=$(PROBE_NORTH)/reports OBJECTS_DIR=$(PROBE_NORTH)/objects
@@ -19,7 +23,7 @@ top-probe-north:
 	  $(call flow_results,rru_top)/clock_period.txt $(PROBE_NORTH)/results/
 	cp -r $(FLOW_BUILD)/rru_top/objects $(PROBE_NORTH)/objects
 	$(PROBE_NORTH_ORFS) PRE_CTS_TCL=$(FLOW_ROOT)/flow/probe/north_roots.tcl \
-	  PROBE_NORTH_SECTIONS=$(PROBE_NORTH_SECTIONS) PROBE_NORTH_DELAY=$(PROBE_NORTH_DELAY) do-4_1_cts
+	  PROBE_NORTH_SECTIONS=$(PROBE_NORTH_SECTIONS) PROBE_NORTH_DELAY=$(PROBE_NORTH_DELAY) PROBE_SIDE_ROOT=$(PROBE_SIDE_ROOT) PROBE_KEEP_MUX=$(PROBE_KEEP_MUX) do-4_1_cts
 	$(PROBE_NORTH_ORFS) RUN_SCRIPT=$(FLOW_ROOT)/flow/clock_balance.tcl RUN_LOG_NAME_STEM=4_1_balance run
 	for corner in slow fast; do \
 	  $(PROBE_NORTH_ORFS) CORNERS=$$corner PROBE_ODB=$(call flow_results,rru_top)/4_1_cts.odb \

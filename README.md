@@ -195,8 +195,11 @@ What is open (each stands in `signoff/pending`):
   66.2 ps at SS, with every port register within 21 ps of the mean. The
   flow's repair after that tree then missed hold by 382 ps at SS on a scan
   hop into a lockup latch, next to two copies of the top's clock
-  multiplexer that the probe's tree step made for reasons not yet found, so
-  the probe is not in the flow.
+  multiplexer that the probe's tree step made. A second root for the 54
+  sinks outside the central channel kept the copies out (spread 49.5 ps at
+  FF and 62.5 ps at SS), but its repair needed 1,464 hold buffers against
+  the top tree's 960 and its global route overflowed on M6 and M7, so the
+  probe is not in the flow.
 - Three items where the sign-off command cannot serve the design or a locked
   limit misstates the statement of work, each with the project's check that
   stands in (tried again with signoff 1.6d: the same):
