@@ -13,7 +13,8 @@ Diagnosis
 
 Both misses sit between the top and ``u_link0``, in opposite directions. Read
 with sign-off's own inputs (its database, its extraction and the SDC in mode
-func, one corner a session; an analysis script outside the repository):
+func, one corner a session; an analysis script then outside the repository,
+whose loader is now ``scripts/analysis/signoff_session.tcl``):
 
 .. code-block:: text
 

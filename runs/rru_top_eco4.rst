@@ -45,7 +45,8 @@ The detailed route went from 293 violations after its first pass to 153,
 138 and 0 after its fourth, in 48 minutes. The flow's final report reads setup -9.7 ps at the slow
 corner and hold -19.6 ps at the fast one (third round: +1.3 ps and +0.8 ps).
 Read in mode func with the stage's extraction and sign-off's timing inputs
-(one corner a session, an analysis script outside the repository). The
+(one corner a session, an analysis script then outside the repository, whose
+loader is now ``scripts/analysis/signoff_session.tcl``). The
 figures before are sign-off's on the second round's layout, whose clock nets
 the third round did not change:
 
