@@ -29,8 +29,14 @@ check's register item on the synchroniser of the Gray count's merged top
 bit; and three items where the sign-off command cannot serve the design
 (`tool:` rows), each with the project's own check that stands in (see
 [Status](#status)). A fourth round that tried clock repeaters at those
-registers was rejected (`runs/rru_top_eco4.rst`). Every open item is in
-`signoff/pending`.
+registers was rejected (`runs/rru_top_eco4.rst`). A probe of the top's tree
+with the north strip on a root of its own halved the register clock spread
+before routing, but is not yet in the flow (`runs/rru_top_tree_probe.rst`).
+The project's flat timing across the levels still misses setup by 19.8 ps
+and hold by 6.1 ps on paths between them. `make signoff` has not yet run end
+to end from a clean checkout: on a fresh clone the partition passes sign-off
+and the top has been rebuilt through its route stage
+(`runs/rru_top_clean.rst`). Every open item is in `signoff/pending`.
 
 ## Targets and results
 
@@ -238,15 +244,27 @@ What is open (each stands in `signoff/pending`):
   a likely cause, not measured, is that the partitions' clock branches run
   through long wires whose delay scales less between corners than the top
   tree's buffers do.
-- `make signoff` has not run end to end from a clean checkout (the top
-  alone takes longer than a working session: its detailed route took over
-  two hours), and `make top-eco2` has not run its whole stage in one go.
-  Its partition part has: `make link-abstract` on a fresh clone of 773631b
-  rebuilt the partition in 110 minutes, with the same floorplan, placement,
-  tree, routed and repaired databases, netlist and LEF byte for byte, and a
-  GDS, SPEF and Liberty views that differ only in dates and in the order of
-  one pin's timing groups (`runs/rru_link_clean.rst`). Its sign-off there
-  was stopped at the session's end during mutants, with 25 checks passed
-  and none failed.
-  The top's stages before its repair rounds have no current stamps, so
-  `make` would build the top again from its floorplan.
+- `make signoff` has not run end to end from a clean checkout, and
+  `make top-eco2` has not run its whole stage in one go. On a fresh clone
+  (of 773631b, then 1cd3185, whose files differ only in records and the
+  README):
+  - `make link-abstract` rebuilt the partition in 110 minutes, with the same
+    floorplan, placement, tree, routed and repaired databases, netlist and
+    LEF byte for byte, and a GDS, SPEF and Liberty views that differ only
+    in dates and in the order of one pin's timing groups
+    (`runs/rru_link_clean.rst`). `signoff run signoff/rru_link.toml` there
+    passes (`SIGNOFF PASS rru_link: 28 passed`, 76 minutes with `-j 6`,
+    the main build's figures).
+  - `make top-eco3` rebuilt the top from its synthesis through its route
+    stage in one go, with no cap and no swap: the detailed route ended with
+    no violation after 20 passes, in 2 hours 32 minutes at 40.9 GB
+    (`runs/rru_top_clean.rst`). That layout is its own, not the main
+    build's (setup -60.5 ps and hold -24.3 ps before repair, against
+    -74.6 ps and -31.1 ps), so the repair rounds, tuned on the main
+    build's, must be judged on it again.
+  - The run was stopped in the first repair round at the end of the
+    working session; every stage before it has its stamp, so `make` takes
+    up from there.
+  - In the main build, the top's stages before its repair rounds have no
+    current stamps, so `make` there would build the top again from its
+    floorplan.
