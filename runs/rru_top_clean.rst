@@ -36,6 +36,12 @@ Stages
    * - final report and GDS
      - 05:47
      - setup -60.5 ps (SS), hold -24.3 ps (FF), before any repair
+   * - first repair round (``make top-eco``)
+     - 07:35
+     - setup -0.5 ps (SS), hold -16.5 ps (FF) in the stage's final report; two new clock nets were left unrouted by the detailed route and routed by the stage's own retry
+   * - second repair round (``make top-eco2``)
+     - not reached
+     - running when the working session ended, and stopped with it
 
 The detailed route needed no cap and no swap here. Its passes, with the
 main build's capped run for comparison:
@@ -58,3 +64,18 @@ report reads the two before repair as follows:
 
 So the clean checkout's layout is a layout of its own, not the main
 build's, and the repair rounds that follow were tuned on the main build's.
+
+The first repair round ran its whole stage in one go here, for the first
+time (the main build's needed a resume session). Its result beside the main
+build's first round, in the flow's final report:
+
+.. code-block:: text
+
+   clean checkout  slow  setup wns     -0.5 ps  tns       -0.5 ps  hold wns     10.3 ps
+                   fast  setup wns    215.4 ps  tns        0.0 ps  hold wns    -16.5 ps
+   main build      slow  setup wns     -8.8 ps  tns      -14.0 ps  hold wns      9.9 ps
+                   fast  setup wns    210.5 ps  tns        0.0 ps  hold wns    -14.4 ps
+
+Every stage up to this one has its stamp in the clone, so ``make signoff``
+there takes up from the second round. The top's sign-off and the project's
+checks did not run on this build.

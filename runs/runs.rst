@@ -392,7 +392,7 @@ extracted parasitics at 6_final.
      - register clock arrival spread (5% to 95%) at FF 90.6 to 49.5 ps and at SS 102.4 to 66.2 ps with the north strip on a root of its own behind two delay buffers; with a second root for the scattered sinks, repaired (1,464 hold buffers against 960) and routed globally: overflow 3,781 on M6 and 1,184 on M7, so not taken
      - ``rru_top_tree_probe.rst``
    * - ``rru_top``
-     - 1cd3185 (``make top-eco3`` on the fresh clone, from synthesis; stopped in the first repair round)
+     - 1cd3185 (``make top-eco3`` on the fresh clone, from synthesis; stopped in the second repair round)
      - 6_final, routed, GDS
      - -60.5 ps (flow's final report, before repair)
      - -115.1 ps
@@ -400,4 +400,14 @@ extracted parasitics at 6_final.
      - 0
      - 0 (router, after 20 passes)
      - global route: 1,078 hold buffers (3.3%); a layout of its own, not the main build's
+     - ``rru_top_clean.rst``
+   * - ``rru_top``
+     - 1cd3185 (``make top-eco`` on the fresh clone, one go)
+     - eco, routed, GDS
+     - -0.5 ps (flow's final report)
+     - -0.5 ps
+     - -16.5 ps (flow's final report)
+     - 0
+     - 0 (router, after the stage's retry of two unrouted clock nets)
+     - first repair round on the clean checkout's own layout
      - ``rru_top_clean.rst``

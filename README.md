@@ -35,8 +35,8 @@ before routing, but is not yet in the flow (`runs/rru_top_tree_probe.rst`).
 The project's flat timing across the levels still misses setup by 19.8 ps
 and hold by 6.1 ps on paths between them. `make signoff` has not yet run end
 to end from a clean checkout: on a fresh clone the partition passes sign-off
-and the top has been rebuilt through its route stage
-(`runs/rru_top_clean.rst`). Every open item is in `signoff/pending`.
+and the top has been rebuilt through its route stage and first repair
+round (`runs/rru_top_clean.rst`). Every open item is in `signoff/pending`.
 
 ## Targets and results
 
@@ -262,9 +262,12 @@ What is open (each stands in `signoff/pending`):
     build's (setup -60.5 ps and hold -24.3 ps before repair, against
     -74.6 ps and -31.1 ps), so the repair rounds, tuned on the main
     build's, must be judged on it again.
-  - The run was stopped in the first repair round at the end of the
-    working session; every stage before it has its stamp, so `make` takes
-    up from there.
+  - The first repair round (`make top-eco`) then ran its whole stage in
+    one go for the first time: setup -0.5 ps and hold -16.5 ps in the
+    stage's final report (main build's first round: -8.8 ps and -14.4 ps).
+    The second round was running when the working session ended. Every
+    stage up to the first round has its stamp in the clone, so `make` takes
+    up from the second round.
   - In the main build, the top's stages before its repair rounds have no
     current stamps, so `make` there would build the top again from its
     floorplan.
