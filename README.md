@@ -154,10 +154,12 @@ What is closed:
   all five levels.
 - `.ci/run` passes on a clean clone of 64455d4 with an empty HOME ("ci: every
   check passed", 126 minutes with `CI_JOBS=3 CI_FLOW_CORES=4` beside the
-  project checks and a rebuild of the partition). Later commits change
-  records, the verification guide, the pending list's flat timing row and
-  this file; the pending list was read back by `signoff run --only
-  lock,design`.
+  project checks and a rebuild of the partition). On a clean clone of
+  81507ee, which adds the analysis and probe makefiles, it passed the static
+  checks, the flow checks and the top's function checks (design, bench,
+  coverage, mutants); the partition's mutants check was still running when
+  the working session ended, so that run gave no verdict. Later commits
+  change records and this file.
 - The top after three repair rounds after routing (`runs/rru_top_eco.rst`,
   `runs/rru_top_eco2.rst`, `runs/rru_top_eco3.rst`): routed with no router
   violation; sign-off's setup and hold pass in func and bist at every
