@@ -56,7 +56,6 @@ records and the README), beside the top's rebuild in the same clone. It took
 .. code-block:: text
 
    PASS  mutants      2 of 2 items passed, 4553 s
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    N/A   levels       no macro is a hardened block with a gds and no netlist
    SIGNOFF PASS rru_link: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
    figures: ... setup_slack_ns=0.006494 hold_slack_ns=0.00015 ...
