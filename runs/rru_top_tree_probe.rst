@@ -197,24 +197,158 @@ needed half as many hold buffers again as on the top's own tree (1,464
 against 960), and global route overflowed on M6 and M7, where the top's own
 tree routes with none. Among the overflow is a clock wire of the tree
 (``net7388``, from a wire buffer in the south strip to one in the north
-strip) that crosses ``u_link2`` where no track is free. Neither was looked
-into further.
+strip) that crosses ``u_link2`` where no track is free. Both are taken up
+in the next section.
+
+Second look: the hold buffers, the copies and the overflow
+----------------------------------------------------------
+
+Why the probe needed more hold buffers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make top-probe-hold`` (``flow/probe/hold_groups.tcl``) lists the hold
+misses of a tree before its repair at the fast corner, grouped by where each
+path starts and ends, and prints the ports' reference. The constraints take
+as the ports' reference the register clock pin nearest the mean clock
+arrival (``at_mean_arrival``), and they choose it when they are read. The
+flow's balance step and its repair after the tree read the constraints
+before they estimate the wires (``flow/clock_balance.tcl``,
+``flow/cts_repair.tcl``), so the reference is chosen on cell delays alone,
+and the written SDC keeps that pin for global and detailed route. The
+pin that the clean checkout's tree stage wrote into its ``4_cts.sdc`` (and
+that stands in its ``6_final.sdc`` before the repair rounds) is
+``u_hazard.g_slot[0].block[0]``. Read on that stage's database with the
+wires estimated:
+
+.. code-block:: text
+
+   corner   mean of clk   flow's reference          register nearest the mean with wires
+   FF       409.6 ps      389.4 ps (-20.2)          u_hazard.g_slot[11].block[4]
+   SS       695.7 ps      662.4 ps (-33.3)          u_dispatch.g_stage[2].u_stage.skid_data[28]
+
+So the tree's repair, the global route's repair and the flow's final report
+timed every port path against a clock 20 to 33 ps before the mean, where
+sign-off and the repair rounds (which read the constraints after the
+extracted parasitics, and chose ``u_request_queue.entry[0][74]``, 7.2 ps
+after the mean at FF there) take one at the mean. The same read of the
+balanced tree before its repair, in the flow's order and then with the
+wires first, on the top's own tree and on the first probe (fast corner,
+placement parasitics):
+
+.. code-block:: text
+
+   tree                               mean of clk   reference, flow's order   reference, wires first
+   top's own (flow, 8 threads)           409.7 ps    435.3 ps (+25.6)          410.0 ps (+0.3)
+   first probe (2 delay, side root)      390.8 ps    324.0 ps (-66.8)          391.4 ps (+0.6)
+
+Without the wires, the choice lands anywhere within tens of picoseconds of
+the mean. With the first probe's early reference the inputs looked late
+enough for setup and short for hold: 524 partition inputs fed from ports
+missed hold by up to 62.3 ps, where the top's own tree showed none. That is
+the probe's extra hold buffers. Read with the wires first, both trees miss
+hold on the same kinds of paths (662 endpoints on the top's own tree, 447
+of them partition inputs; 872 on the probe, 524 of them partition inputs),
+and the probe's remaining excess comes from its mean: its north strip came
+19 ps earlier than the core registers, which pulls the mean, and with it
+the reference, ahead of the partitions' clock pins, which did not move.
+
+The partition's tree stage runs the same scripts, and its constraints take
+their references the same way. The top's repair rounds (``flow/eco.tcl``
+and the later rounds) read the constraints after the extracted parasitics,
+as sign-off does, so they and sign-off judge against a reference at the
+mean; the repair before routing and the flow's final report did not.
+Putting the wires first in both
+scripts is a flow change for the next tree run of both levels; it is not
+in the flow yet, since it changes both levels' tree stage and the recorded
+layouts come from the flow as it stands. The probe reads its constraints
+through ``flow/probe/wired.sdc`` (``PROBE_WIRED=1``), which estimates the
+wires first.
+
+The copies of the multiplexer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The two copies held 41 and 13 sinks: together the 54 register sinks
+outside the central channel and the north strip (the narrow channels
+between partitions and the south strip). OpenROAD's tree builder clusters a
+gater's loads by the edges of its tree, and gives each cluster that only a
+long edge joins to the rest a copy of the gater (its ``findLongEdges``, from
+the pull request named above). On the top's own tree those sinks are joined
+to the rest through the north strip's registers; with the strip on a root
+of its own they stand alone behind the multiplexer. Hanging them on the
+north root as well (``PROBE_SIDE_AT=north``) keeps them joined: no copy was
+made.
+
+Runs of this session
+~~~~~~~~~~~~~~~~~~~~
+
+Each row is one run of ``make top-probe-north top-probe-hold
+top-probe-north-grt`` on the clean checkout's placement with
+``FLOW_CORES=4`` and ``PROBE_WIRED=1``; the baseline has no north root
+(``PROBE_NORTH_SECTIONS=0``) and gives the top's own tree at that thread
+count, which differs from the flow's 8-thread tree. ``north balance`` is
+``PROBE_NORTH_BALANCE=1`` (``flow/probe/north_balance.tcl``): after the
+flow's balance step it puts delay buffers ahead of the north root until the
+median of the registers below it at the slow corner comes within one step
+of the other ungated registers' median; here it put three and ended 13.8 ps
+past it.
+
+.. list-table:: Spread, repair and global route of each tree
+   :header-rows: 1
+
+   * - Run
+     - Spread 5% to 95%, FF / SS (ps)
+     - Port registers from the mean, FF / SS (ps)
+     - Hold misses before repair (partition inputs)
+     - After the global route's repair
+     - Global route
+   * - baseline, top's own tree
+     - 105.2 / 133.5
+     - -26.3 to +15.2 / -34.5 to +22.9
+     - 559 (349)
+     - setup +4.1, hold +4.0 ps, 947 hold buffers (2.9%)
+     - no overflow, 17 extra iterations
+   * - north root, 3 delay buffers, side root in the central channel
+     - 49.2 / 61.1
+     - +3.4 to +11.9 / +8.3 to +20.2
+     - 837 (524)
+     - not reached
+     - overflow on M6 (5,158) and M7 (1,822), 102 of 142 reported spots on ``net7388`` over ``u_link2``
+   * - north root, 3 delay buffers, side sinks on the north root
+     - 49.2 / 87.2
+     - +7.0 to +15.6 / +14.0 to +25.9
+     - 882 (524)
+     - setup +0.2, hold +4.0 ps, 1,160 hold buffers (3.6%)
+     - no overflow after 63 extra iterations, two clock nets' rules dropped
+   * - as above, with north balance
+     - 52.1 / 66.9
+     - -8.0 to +0.6 / -11.8 to +0.1
+     - 707 (504)
+     - setup +2.5, hold +4.5 ps, 911 hold buffers (2.9%)
+     - no overflow, 28 extra iterations
+
+The last tree keeps the spread of the first probe, puts every port
+register within 12 ps of the mean at both corners, and needs fewer hold
+buffers than the baseline, with the same slack after global route. Its
+north strip still came 50 ps before the core registers at the slow corner
+without the north balance: the tree builder balances the latency of its
+subtrees itself, so fixed delay buffers ahead of the root do not hold the
+strip where they put it, and a step after the tree must.
 
 What it shows, and what was not checked
 ---------------------------------------
 
 The north strip's spread comes from the tree builder, which builds one tree
 over the strip and the channel together. A root of its own for the strip,
-with two delay buffers, keeps every port register within 21 ps of the mean
-at both corners before routing, against 26 ps in the top's own tree, whose
-three worst port registers were past 45 ps after routing, before any
-repair round. This is the direction proposed for the top's next tree. Before it can go
-into the flow, the copies of the clock multiplexer must be kept out (a root
-for the scattered sinks did that here), the extra hold buffers explained,
-and the tree's wires kept off the partitions, where global route overflowed.
+with the scattered sinks on it and its delay set after the tree, halves
+the spread, keeps the port registers within 12 ps of the mean and routes
+globally with no overflow and with fewer hold buffers. This is the tree
+proposed for the top's next run, with the constraints read after the wires
+in the balance step and the repair of both levels. None of it is in the
+flow yet: the recorded layouts come from the flow as it stands.
 
-These figures come from placement parasitics, before the tree's repair,
-the global and detailed route and the rounds after routing. Slew at the
-register clock pins was not read at TT, hold buffers were not counted, and
-the crossing paths into the partitions were not timed. The probe is not
-part of ``make signoff``.
+These figures come from placement parasitics and the global route, before
+the detailed route and the rounds after routing. Slew at the register clock
+pins was not read at TT, the crossing paths into the partitions were not
+timed flat, and the spread of the top's own tree moved by 30 ps at SS
+between 4 and 8 threads, so a single run of a tree says little closer than
+that. The probe is not part of ``make signoff``.

@@ -12,8 +12,9 @@ foreach inst [$block getInsts] {
   }
 }
 set core [$block getCoreArea]
+# PROBE_NORTH_SECTIONS=0 leaves the strip on the top's own tree
 set sections $::env(PROBE_NORTH_SECTIONS)
-set width [expr { ([$core xMax] - [$core xMin]) / double($sections) }]
+set width [expr { ([$core xMax] - [$core xMin]) / double(max($sections, 1)) }]
 
 # Sort the register clock's north sinks into sections along the strip
 set clock_net [$block findNet top_clk]
@@ -23,7 +24,7 @@ foreach iterm [$clock_net getITerms] {
     continue
   }
   set box [[$iterm getInst] getBBox]
-  if { [$box yMin] < $strip_bottom } {
+  if { $sections == 0 || [$box yMin] < $strip_bottom } {
     continue
   }
   set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
@@ -105,9 +106,30 @@ if { [info exists ::env(PROBE_SIDE_ROOT)] && $::env(PROBE_SIDE_ROOT) } {
     set sum_x [expr { $sum_x + ([$box xMin] + [$box xMax]) / 2.0 }]
     set sum_y [expr { $sum_y + ([$box yMin] + [$box yMax]) / 2.0 }]
   }
-  if { [llength $side] > 0 } {
+  if { [llength $side] > 0 && [info exists ::env(PROBE_SIDE_AT)] && $::env(PROBE_SIDE_AT) eq "north" } {
+    # PROBE_SIDE_AT=north hangs them on the first north root, whose strip they
+    # join through the narrow channels, as on the top's own tree
+    set net [$block findNet clock_north_0]
+    if { $net eq "NULL" } {
+      utl::error FLW 951 "north_roots: PROBE_SIDE_AT=north needs a north root"
+    }
+    foreach iterm $side {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    puts "north_roots: [llength $side] sinks outside the channel on clock_north_root_0"
+  } elseif { [llength $side] > 0 } {
     set root [odb::dbInst_create $block $master clock_side_root]
-    $root setLocation [expr { int($sum_x / [llength $side]) }] [expr { int($sum_y / [llength $side]) }]
+    set side_x [expr { int($sum_x / [llength $side]) }]
+    set side_y [expr { int($sum_y / [llength $side]) }]
+    # PROBE_SIDE_AT=channel puts the root in the central channel at the sinks' mean height, so
+    # that its wires reach the sinks through the channels and not over a partition
+    if { [info exists ::env(PROBE_SIDE_AT)] && $::env(PROBE_SIDE_AT) eq "channel" } {
+      set side_x [expr { ($channel_left + $channel_right) / 2 }]
+    }
+    $root setLocation $side_x $side_y
+    puts [format "north_roots: clock_side_root at (%.1f, %.1f) um" \
+      [expr { $side_x / double($dbu) }] [expr { $side_y / double($dbu) }]]
     $root setPlacementStatus PLACED
     set net [odb::dbNet_create $block clock_side]
     $net setSigType CLOCK

@@ -13,27 +13,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 puts "tree_spread: [file tail $::env(PROBE_ODB)] at the $::env(CORNERS) corner, placement parasitics"
 
-# Regions: the strips above and below the partitions, and the rest
-set block [ord::get_db_block]
-set strip_bottom 0
-set strip_top [[$block getDieArea] yMax]
-foreach inst [$block getInsts] {
-  if { [[$inst getMaster] getName] eq "rru_link" } {
-    set strip_bottom [expr { max($strip_bottom, [[$inst getBBox] yMax]) }]
-    set strip_top [expr { min($strip_top, [[$inst getBBox] yMin]) }]
-  }
-}
-
-proc region { pin } {
-  set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
-  if { [$box yMin] >= $::strip_bottom } {
-    return north
-  }
-  if { [$box yMax] <= $::strip_top } {
-    return south
-  }
-  return core
-}
+source [file join [file dirname [info script]] regions.tcl]
 
 proc spread { label values } {
   set values [lsort -real $values]
@@ -53,7 +33,7 @@ foreach pin [all_registers -clock clk -clock_pins -edge_triggered] {
   set arrival [get_property $pin arrival_max_rise]
   if { [string is double -strict $arrival] } {
     lappend every $arrival
-    dict lappend arrivals [region $pin] $arrival
+    dict lappend arrivals [region [[sta::sta_to_db_pin $pin] getInst]] $arrival
   }
 }
 set mean [spread all $every]

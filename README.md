@@ -113,7 +113,7 @@ The test command is `make ci`, which `.ci/run` calls after installing pytest.
 | `make top-eco4` | a fourth round, tried and rejected (`runs/rru_top_eco4.rst`); `make signoff` does not run it |
 | `make project-checks` | the project's own layout scripts on the latest stage of both levels (the repaired layouts in this revision's runs); `CHECK_STAGE_RRU_TOP=6_final` in the environment takes the top's routed layout before its repair |
 | `make clock-pins` | the clock arrival and slew of the registers in the top's clock slew item, and of the leaf buffers around them, from sign-off's own timing session (`ANALYSIS_CORNER=SS`, `TT` or `FF`, default `FF`) |
-| `make top-probe-north`, `make top-probe-north-grt` | a tree probe of the top from its placement, with the north strip's registers on a root of their own (`PROBE_NORTH_SECTIONS`, `PROBE_NORTH_DELAY`), its arrival spread, then its repair and global route (`runs/rru_top_tree_probe.rst`); not part of `make signoff` |
+| `make top-probe-north`, `make top-probe-hold`, `make top-probe-north-grt` | a tree probe of the top from its placement, with the north strip's registers on a root of their own (`PROBE_NORTH_SECTIONS`, `PROBE_NORTH_DELAY`, `PROBE_SIDE_ROOT`, `PROBE_SIDE_AT`, `PROBE_NORTH_BALANCE`, `PROBE_WIRED`, each run in `build/flow/rru_top/PROBE_NAME`), its arrival spread, its hold misses before repair grouped by start and end, then its repair and global route (`runs/rru_top_tree_probe.rst`); not part of `make signoff` |
 | `make flow-final-pictures` | the layout pictures of both final layouts (`FINAL_TOP_ODB` picks the top's database) |
 
 Every flow stage reruns only when the content of its inputs changes, and every
