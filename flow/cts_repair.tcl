@@ -70,12 +70,19 @@ foreach inst [$block getInsts] {
   incr buffers
 }
 
-# Read the constraints with the tree built, so that port budgets follow it
+# Read the constraints with the tree built, so that port budgets follow it. The
+# wires are estimated first: the constraints take the register nearest the mean
+# clock arrival as the ports' reference when they are read, and the written SDC
+# keeps that pin through routing. Read before the wires, the reference was
+# chosen on cell delays alone and came 20 to 33 ps (top) and 88 to 151 ps
+# (partition) before the mean (run record of the tree probe, "Why the probe
+# needed more hold buffers").
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 puts "cts_repair: before repair"
 report_worst_slack -max
