@@ -62,3 +62,9 @@ records and the README), beside the top's rebuild in the same clone. It took
 
 The verdict and figures equal the main build's recorded sign-off. The lock
 is not compared there, because the clone has none to compare.
+
+``make signoff`` on the same clone, brought to c78c615, ran this sign-off
+again with the partition's stages taken from their stamps (80 minutes at
+``-j 8``, beside the top's second repair round): ``SIGNOFF PASS rru_link:
+28 passed``, the same figures, and ``make scan-sim-link`` passed all 16
+chains (``runs/rru_top_clean.rst``).

@@ -253,16 +253,25 @@ and the probe's remaining excess comes from its mean: its north strip came
 the reference, ahead of the partitions' clock pins, which did not move.
 
 The partition's tree stage runs the same scripts, and its constraints take
-their references the same way. The top's repair rounds (``flow/eco.tcl``
-and the later rounds) read the constraints after the extracted parasitics,
-as sign-off does, so they and sign-off judge against a reference at the
-mean; the repair before routing and the flow's final report did not.
-Putting the wires first in both
-scripts is a flow change for the next tree run of both levels; it is not
-in the flow yet, since it changes both levels' tree stage and the recorded
-layouts come from the flow as it stands. The probe reads its constraints
-through ``flow/probe/wired.sdc`` (``PROBE_WIRED=1``), which estimates the
-wires first.
+their references the same way. There the pin written into the clean
+checkout's ``4_cts.sdc``, ``u_regs.g_sync[33].u_sync.first_stage``, read on
+that stage's database with the wires estimated:
+
+.. code-block:: text
+
+   corner   mean of clk   flow's reference
+   FF       183.7 ps       95.3 ps (-88.4)
+   SS       321.5 ps      170.0 ps (-151.5)
+
+The repair rounds of both levels (``flow/eco.tcl`` and the top's later
+rounds) read the constraints after the extracted parasitics, as sign-off
+does, so they and sign-off judge against a reference at the mean; the
+repair before routing and the flow's final report did not. From ee9bd59 the
+flow's balance step and its repair after the tree estimate the wires before
+they read the constraints. That changes both levels' tree stage; the
+recorded layouts and their sign-off come from the flow before it. The probe
+reads its constraints through ``flow/probe/wired.sdc`` (``PROBE_WIRED=1``),
+which estimates the wires first.
 
 The copies of the multiplexer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -343,8 +352,8 @@ with the scattered sinks on it and its delay set after the tree, halves
 the spread, keeps the port registers within 12 ps of the mean and routes
 globally with no overflow and with fewer hold buffers. This is the tree
 proposed for the top's next run, with the constraints read after the wires
-in the balance step and the repair of both levels. None of it is in the
-flow yet: the recorded layouts come from the flow as it stands.
+in the balance step and the repair of both levels. The constraint order is
+in the flow from ee9bd59; the tree itself is not in the flow yet.
 
 These figures come from placement parasitics and the global route, before
 the detailed route and the rounds after routing. Slew at the register clock

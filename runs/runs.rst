@@ -411,3 +411,34 @@ extracted parasitics at 6_final.
      - 0 (router, after the stage's retry of two unrouted clock nets)
      - first repair round on the clean checkout's own layout
      - ``rru_top_clean.rst``
+   * - ``rru_link``
+     - c78c615 (``make signoff`` on the fresh clone; stages from their stamps)
+     - sign-off
+     - +6.5 ps (sign-off)
+     - 0
+     - +0.15 ps (sign-off)
+     - 0
+     - 0
+     - ``SIGNOFF PASS rru_link: 28 passed``, the recorded figures
+     - ``rru_link_clean.rst``
+   * - ``rru_top``
+     - c78c615 (``make signoff`` on the fresh clone: second and third repair rounds, sign-off, scan simulation, project scripts)
+     - eco3, routed, GDS, sign-off
+     - +3.3 ps (sign-off, func SS)
+     - 0
+     - +1.9 ps (sign-off, func FF); -420.1 ps in shift and capture (``tool:`` rows)
+     - 0
+     - 0 (router); sign-off ``drc`` pass
+     - ``SIGNOFF OPEN rru_top (not signed off): 24 passed; open: equiv, rtl, ir, slack, clocks``; clock slew 230.2 ps at TT, port skew 48.8 ps; hold buffers 3.48%, SLVT 7.2%; flat timing -13.0 ps setup, -4.2 ps hold between the levels
+     - ``rru_top_clean.rst``
+   * - ``rru_top``
+     - 6566444, the tree probe's second set (four runs of ``make top-probe-north top-probe-hold top-probe-north-grt``, ``FLOW_CORES=4``, on the clean checkout's placement)
+     - 5_1_grt (probe, not kept)
+     - +2.5 ps (north root balanced after the tree)
+     - 0
+     - +4.5 ps
+     - 0
+     - not routed
+     - register clock spread 52.1 ps (FF) and 66.9 ps (SS) against 105.2 and 133.5 ps for the top's own tree at 4 threads; 911 hold buffers (2.9%); port registers within 12 ps of the mean; the ports' reference found chosen before the wires
+     - ``rru_top_tree_probe.rst``
+
