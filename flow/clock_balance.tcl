@@ -13,20 +13,7 @@
 # as their port reference when they are read. It rewrites the tree step's
 # database in place.
 
-source $::env(SCRIPTS_DIR)/load.tcl
-source_env_var_if_exists PLATFORM_TCL
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/4_1_cts.odb
-
-# Time the tree as the repair will, with the wires estimated before the
-# constraints choose the ports' reference (flow/cts_repair.tcl)
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+source $::env(FLOW_SCRIPTS)/tree_session.tcl
 
 set ::balance_cell [lindex [get_lib_cells [lindex $::env(CTS_BUF_LIST) end]] 0]
 set balance_step 6.0

@@ -132,10 +132,14 @@ $(2)-final: $(2)-route
 	    $$(call flow_orfs,$(1)) $$($(4)) do-gds'
 endef
 
-# The top balances its clock sink groups between the tree and the repair.
+# The top balances its clock sink groups between the tree and the repair, then
+# brings its north root to the core registers' arrival.
 TOP_CTS_BALANCE = $(call flow_orfs,rru_top) $(TOP_CTS_SETTINGS) RUN_SCRIPT=$(FLOW_ROOT)/flow/clock_balance.tcl \
-  RUN_LOG_NAME_STEM=4_1_balance run &&
-TOP_CTS_BALANCE_INPUTS = $(FLOW_ROOT)/flow/clock_balance.tcl $(FLOW_ROOT)/flow/scan/scan_reorder.tcl
+  RUN_LOG_NAME_STEM=4_1_balance run && \
+  $(call flow_orfs,rru_top) $(TOP_CTS_SETTINGS) RUN_SCRIPT=$(FLOW_ROOT)/flow/north_balance.tcl \
+  RUN_LOG_NAME_STEM=4_1_north_balance run &&
+TOP_CTS_BALANCE_INPUTS = $(FLOW_ROOT)/flow/clock_balance.tcl $(FLOW_ROOT)/flow/scan/scan_reorder.tcl \
+  $(FLOW_ROOT)/flow/north_roots.tcl $(FLOW_ROOT)/flow/north_balance.tcl $(FLOW_ROOT)/flow/tree_session.tcl
 
 $(eval $(call flow_backend_rules,rru_link,link,LINK_CTS_SETTINGS,LINK_ROUTE_SETTINGS,LINK_ROUTE_HOOKS,LINK_CTS_BALANCE))
 $(eval $(call flow_backend_rules,rru_top,top,TOP_CTS_SETTINGS,TOP_ROUTE_SETTINGS,TOP_ROUTE_HOOKS,TOP_CTS_BALANCE))

@@ -1,21 +1,14 @@
-# Tree probe: bring the north strip's root to the core registers' arrival.
-# The flow's balance step (flow/clock_balance.tcl) counts the strip's registers
-# with the core's ungated ones, so it leaves the strip early when the strip has
-# a root of its own. This step puts delay buffers ahead of clock_north_root_0,
-# one at a time, until the median arrival of the registers below that root at
-# the slow corner comes within one step of the median of the other ungated
-# registers. It runs after the flow's balance step and rewrites its database.
+# Bring the top's north root (flow/north_roots.tcl) to the core registers' arrival.
+# The tree builder balances its subtrees' latency itself, so the delay buffers
+# that the hook puts ahead of the root do not hold the strip where they put it,
+# and the balance step (flow/clock_balance.tcl) counts the strip's registers
+# with the core's ungated ones. This step puts delay buffers ahead of
+# clock_north_root_0, one at a time, until the median arrival of the ungated
+# registers below that root at the slow corner comes within one step of the
+# median of the other ungated registers. It runs after the balance step and
+# rewrites its database.
 
-source $::env(SCRIPTS_DIR)/load.tcl
-source_env_var_if_exists PLATFORM_TCL
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/4_1_cts.odb
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
+source $::env(FLOW_SCRIPTS)/tree_session.tcl
 set_case_analysis 0 [get_ports test_mode]
 
 set root_inst [get_cells -quiet clock_north_root_0]

@@ -1,4 +1,22 @@
-# Clock tree hook of the top, with the north strip on roots of its own
+# Clock tree hook of the top, with the north strip on a root of its own.
+#
+# The strip north of the partitions holds a third of the top's register clock
+# pins, among them the dispatch stages' port registers, in a band about 800 um
+# long and 7.5 um high. Built as one tree with the central channel, its
+# registers' arrivals spread over 120 ps (FF) and its port registers ended at
+# the edge of the port skew limit. This hook moves the strip's sinks of the
+# register clock net onto a BUFx12 root of their own, in the middle of the
+# strip, behind NORTH_ROOT_DELAY BUFx4 delay buffers (NORTH_ROOT_SECTIONS roots
+# along the strip; 0 leaves the strip on the top's own tree). With
+# NORTH_SIDE_ROOT=1 the register sinks outside the central channel and the
+# strip (the narrow channels and the south strip) move too: with
+# NORTH_SIDE_AT=north onto the first north root, which they join through the
+# narrow channels (left behind the clock multiplexer alone, they are far from
+# its other loads and the tree builder copies the multiplexer for them);
+# NORTH_SIDE_AT=mean or channel gives them a root of their own, whose wires
+# crossed a partition in the tree probe. flow/north_balance.tcl sets the
+# strip's delay after the tree. Tree probe record: the north strip on a root
+# of its own.
 
 source $::env(FLOW_SCRIPTS)/pre_cts.tcl
 
@@ -12,8 +30,8 @@ foreach inst [$block getInsts] {
   }
 }
 set core [$block getCoreArea]
-# PROBE_NORTH_SECTIONS=0 leaves the strip on the top's own tree
-set sections $::env(PROBE_NORTH_SECTIONS)
+# NORTH_ROOT_SECTIONS=0 leaves the strip on the top's own tree
+set sections $::env(NORTH_ROOT_SECTIONS)
 set width [expr { ([$core xMax] - [$core xMin]) / double(max($sections, 1)) }]
 
 # Sort the register clock's north sinks into sections along the strip
@@ -50,7 +68,7 @@ dict for {section iterms} $groups {
   set feed $clock_net
 
   # Delay the section by a chain of the tree's smallest buffer
-  for { set stage 0 } { $stage < $::env(PROBE_NORTH_DELAY) } { incr stage } {
+  for { set stage 0 } { $stage < $::env(NORTH_ROOT_DELAY) } { incr stage } {
     set delay [odb::dbInst_create $block $delay_master clock_north_delay_${section}_$stage]
     $delay setLocation $x $root_y
     $delay setPlacementStatus PLACED
@@ -67,17 +85,17 @@ dict for {section iterms} $groups {
     $iterm connect $net
   }
   puts [format "north_roots: %d sinks of section %d on clock_north_root_%d at x %.1f um, %d delay buffers" \
-    [llength $iterms] $section $section [expr { $x / double($dbu) }] $::env(PROBE_NORTH_DELAY)]
+    [llength $iterms] $section $section [expr { $x / double($dbu) }] $::env(NORTH_ROOT_DELAY)]
 }
 # Mark the register clock's multiplexer not to be touched
-if { [info exists ::env(PROBE_KEEP_MUX)] && $::env(PROBE_KEEP_MUX) } {
+if { [info exists ::env(NORTH_KEEP_MUX)] && $::env(NORTH_KEEP_MUX) } {
   [[$clock_net getFirstOutput] getInst] setDoNotTouch 1
   puts "north_roots: [[[$clock_net getFirstOutput] getInst] getName] marked not to be touched"
 }
 
 # Hang the sinks outside the central channel and the strip on one more root,
 # so that the multiplexer drives only the channel and the roots
-if { [info exists ::env(PROBE_SIDE_ROOT)] && $::env(PROBE_SIDE_ROOT) } {
+if { [info exists ::env(NORTH_SIDE_ROOT)] && $::env(NORTH_SIDE_ROOT) } {
   set channel_left 0
   set channel_right [[$block getDieArea] xMax]
   foreach inst [$block getInsts] {
@@ -106,12 +124,12 @@ if { [info exists ::env(PROBE_SIDE_ROOT)] && $::env(PROBE_SIDE_ROOT) } {
     set sum_x [expr { $sum_x + ([$box xMin] + [$box xMax]) / 2.0 }]
     set sum_y [expr { $sum_y + ([$box yMin] + [$box yMax]) / 2.0 }]
   }
-  if { [llength $side] > 0 && [info exists ::env(PROBE_SIDE_AT)] && $::env(PROBE_SIDE_AT) eq "north" } {
-    # PROBE_SIDE_AT=north hangs them on the first north root, whose strip they
+  if { [llength $side] > 0 && [info exists ::env(NORTH_SIDE_AT)] && $::env(NORTH_SIDE_AT) eq "north" } {
+    # NORTH_SIDE_AT=north hangs them on the first north root, whose strip they
     # join through the narrow channels, as on the top's own tree
     set net [$block findNet clock_north_0]
     if { $net eq "NULL" } {
-      utl::error FLW 951 "north_roots: PROBE_SIDE_AT=north needs a north root"
+      utl::error FLW 951 "north_roots: NORTH_SIDE_AT=north needs a north root"
     }
     foreach iterm $side {
       $iterm disconnect
@@ -122,9 +140,9 @@ if { [info exists ::env(PROBE_SIDE_ROOT)] && $::env(PROBE_SIDE_ROOT) } {
     set root [odb::dbInst_create $block $master clock_side_root]
     set side_x [expr { int($sum_x / [llength $side]) }]
     set side_y [expr { int($sum_y / [llength $side]) }]
-    # PROBE_SIDE_AT=channel puts the root in the central channel at the sinks' mean height, so
+    # NORTH_SIDE_AT=channel puts the root in the central channel at the sinks' mean height, so
     # that its wires reach the sinks through the channels and not over a partition
-    if { [info exists ::env(PROBE_SIDE_AT)] && $::env(PROBE_SIDE_AT) eq "channel" } {
+    if { [info exists ::env(NORTH_SIDE_AT)] && $::env(NORTH_SIDE_AT) eq "channel" } {
       set side_x [expr { ($channel_left + $channel_right) / 2 }]
     }
     $root setLocation $side_x $side_y

@@ -18,10 +18,14 @@ LINK_CTS_SETTINGS = \
 # The top repairs hold with the kit's delay cells too (cts_repair.tcl).
 TOP_HOLD_DELAY_CELLS ?= HB*xp67_ASAP7_75t_R
 
+# The top's north strip gets a clock root of its own (flow/north_roots.tcl),
+# with the other register sinks outside the central channel on it.
 TOP_CTS_SETTINGS = \
   CTS_DETACH_MACROS=fakeregfile_128x64 \
   HOLD_SLACK_MARGIN=$(TOP_HOLD_MARGIN) \
-  HOLD_DELAY_CELLS="$(TOP_HOLD_DELAY_CELLS)"
+  HOLD_DELAY_CELLS="$(TOP_HOLD_DELAY_CELLS)" \
+  PRE_CTS_TCL=$(FLOW_ROOT)/flow/north_roots.tcl \
+  NORTH_ROOT_SECTIONS=1 NORTH_ROOT_DELAY=3 NORTH_SIDE_ROOT=1 NORTH_SIDE_AT=north
 
 # Global and detailed routing, antennas, fill and the final report. The stages
 # take these settings as their own, so this file is no input of theirs and a

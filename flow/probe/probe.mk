@@ -14,10 +14,11 @@ PROBE_SIDE_ROOT ?= 0
 PROBE_KEEP_MUX ?= 0
 # PROBE_WIRED=1 reads the constraints after the wires are estimated in the balance
 # and repair steps (flow/probe/wired.sdc), so that the ports' reference is the
-# register nearest the mean arrival with wires
+# register nearest the mean arrival with wires; the flow's own scripts do so
+# from ee9bd59, so this repeats the probe runs made before it
 PROBE_WIRED ?= 0
 # PROBE_NORTH_BALANCE=1 delays the north root until its registers meet the core's
-# at the slow corner, after the flow's balance step (flow/probe/north_balance.tcl)
+# at the slow corner, after the flow's balance step (flow/north_balance.tcl)
 PROBE_NORTH_BALANCE ?= 0
 # PROBE_SIDE_AT: mean (a root at the mean of those sinks), channel (a root in the
 # central channel) or north (those sinks on the first north root)
@@ -34,10 +35,10 @@ top-probe-north:
 	  $(call flow_results,rru_top)/scan_chains.json $(call flow_results,rru_top)/mem.json \
 	  $(call flow_results,rru_top)/clock_period.txt $(PROBE_NORTH)/results/
 	cp -r $(FLOW_BUILD)/rru_top/objects $(PROBE_NORTH)/objects
-	$(PROBE_NORTH_ORFS) PRE_CTS_TCL=$(FLOW_ROOT)/flow/probe/north_roots.tcl \
-	  PROBE_NORTH_SECTIONS=$(PROBE_NORTH_SECTIONS) PROBE_NORTH_DELAY=$(PROBE_NORTH_DELAY) PROBE_SIDE_ROOT=$(PROBE_SIDE_ROOT) PROBE_KEEP_MUX=$(PROBE_KEEP_MUX) PROBE_SIDE_AT=$(PROBE_SIDE_AT) do-4_1_cts
+	$(PROBE_NORTH_ORFS) PRE_CTS_TCL=$(FLOW_ROOT)/flow/north_roots.tcl \
+	  NORTH_ROOT_SECTIONS=$(PROBE_NORTH_SECTIONS) NORTH_ROOT_DELAY=$(PROBE_NORTH_DELAY) NORTH_SIDE_ROOT=$(PROBE_SIDE_ROOT) NORTH_KEEP_MUX=$(PROBE_KEEP_MUX) NORTH_SIDE_AT=$(PROBE_SIDE_AT) do-4_1_cts
 	$(PROBE_NORTH_ORFS) RUN_SCRIPT=$(FLOW_ROOT)/flow/clock_balance.tcl RUN_LOG_NAME_STEM=4_1_balance run
-	$(if $(filter 1,$(PROBE_NORTH_BALANCE)),$(PROBE_NORTH_ORFS) RUN_SCRIPT=$(FLOW_ROOT)/flow/probe/north_balance.tcl RUN_LOG_NAME_STEM=4_1_north_balance run)
+	$(if $(filter 1,$(PROBE_NORTH_BALANCE)),$(PROBE_NORTH_ORFS) RUN_SCRIPT=$(FLOW_ROOT)/flow/north_balance.tcl RUN_LOG_NAME_STEM=4_1_north_balance run)
 	for corner in slow fast; do \
 	  $(PROBE_NORTH_ORFS) CORNERS=$$corner PROBE_ODB=$(call flow_results,rru_top)/4_1_cts.odb \
 	    NUM_CORES=1 RUN_SCRIPT=$(FLOW_ROOT)/flow/probe/tree_spread.tcl RUN_LOG_NAME_STEM=spread_top_$$corner run && \
