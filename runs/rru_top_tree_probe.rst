@@ -37,7 +37,7 @@ Probe
 
 ``make top-probe-north`` runs the tree step again on the top's placement
 (the main build's, under the final layout), with a hook
-(``flow/probe/north_roots.tcl``) that first moves the north strip's sinks of
+(then ``flow/probe/north_roots.tcl``, now ``flow/north_roots.tcl``) that first moves the north strip's sinks of
 the register clock net onto a ``BUFx12`` root of their own, behind
 ``PROBE_NORTH_DELAY`` ``BUFx4`` delay buffers. The balance step follows as in
 the flow. ``flow/probe/tree_spread.tcl`` then reads the clock arrival at
@@ -295,7 +295,7 @@ top-probe-north-grt`` on the clean checkout's placement with
 ``FLOW_CORES=4`` and ``PROBE_WIRED=1``; the baseline has no north root
 (``PROBE_NORTH_SECTIONS=0``) and gives the top's own tree at that thread
 count, which differs from the flow's 8-thread tree. ``north balance`` is
-``PROBE_NORTH_BALANCE=1`` (``flow/probe/north_balance.tcl``): after the
+``PROBE_NORTH_BALANCE=1`` (then ``flow/probe/north_balance.tcl``, now ``flow/north_balance.tcl``): after the
 flow's balance step it puts delay buffers ahead of the north root until the
 median of the registers below it at the slow corner comes within one step
 of the other ungated registers' median; here it put three and ended 13.8 ps
@@ -353,7 +353,11 @@ the spread, keeps the port registers within 12 ps of the mean and routes
 globally with no overflow and with fewer hold buffers. This is the tree
 proposed for the top's next run, with the constraints read after the wires
 in the balance step and the repair of both levels. The constraint order is
-in the flow from ee9bd59; the tree itself is not in the flow yet.
+in the flow from ee9bd59 and this tree from c766ea7. The flow's own tree
+stage of c766ea7, run on the same placement at 4 threads outside the main
+build, gave the fourth run's figures again, figure for figure: after the
+tree's repair setup -1.8 ps and 900 hold buffers, after global route no
+overflow, setup +2.5 ps, hold +4.5 ps and 911 hold buffers.
 
 These figures come from placement parasitics and the global route, before
 the detailed route and the rounds after routing. Slew at the register clock

@@ -441,4 +441,14 @@ extracted parasitics at 6_final.
      - not routed
      - register clock spread 52.1 ps (FF) and 66.9 ps (SS) against 105.2 and 133.5 ps for the top's own tree at 4 threads; 911 hold buffers (2.9%); port registers within 12 ps of the mean; the ports' reference found chosen before the wires
      - ``rru_top_tree_probe.rst``
+   * - ``rru_top``
+     - c766ea7 (the flow's top tree stage, ``make -o link-abstract -o top-place top-cts`` with ``FLOW_CORES=4`` on a copy of the clean checkout's placement, then the route stage's global route alone; outside the main build)
+     - 5_1_grt (not kept)
+     - +2.5 ps
+     - 0
+     - +4.5 ps
+     - 0
+     - not routed
+     - the north-root tree with the constraints read after the wires; 911 hold buffers (2.9%), the probe's fourth run figure for figure
+     - ``rru_top_tree_probe.rst``
 

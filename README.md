@@ -10,33 +10,40 @@ register-file macros, staggered-clock scan, clock gating and memory BIST.
 
 ![rru_top routed, with the four partitions as blocks and the request buses over them](runs/rru_top_final.png)
 
-**The partition `rru_link` is signed off; the top is not.** The partition's
-sign-off passes (`SIGNOFF PASS rru_link: 28 passed`, last run on the tree of
-fc94f03 with the testbench's assertion hold-off, same figures as its record)
-on its routed layout after the post-route repair (`runs/rru_link_eco.rst`).
-The top's fifth run (flow of 459c3a3, `runs/rru_top_route2.rst`) was repaired
-after routing in three rounds (`runs/rru_top_eco.rst`, `runs/rru_top_eco2.rst`,
-`runs/rru_top_eco3.rst`). The recorded sign-off of the third round's layout
-(commit 6828828) reads `SIGNOFF OPEN rru_top (not signed off): 24 passed;
-open: equiv, rtl, ir, slack, clocks`: nothing fails outside the pending
-list. Setup (+1.6 ps) and hold (+0.8 ps) pass in the functional and BIST
-modes at every corner, and DRC, LVS, routing, electrical, port skew,
-gate-level simulation, mutants and coverage pass. What stays open: the clock
-slew limit at three port registers of the dispatch stages (221 ps at TT
-against 60 ps), which wants the top's clock tree built again; the IR limit
-row, where the locked limit misstates the statement of work; the rtl
-check's register item on the synchroniser of the Gray count's merged top
-bit; and three items where the sign-off command cannot serve the design
-(`tool:` rows), each with the project's own check that stands in (see
-[Status](#status)). A fourth round that tried clock repeaters at those
-registers was rejected (`runs/rru_top_eco4.rst`). A probe of the top's tree
-with the north strip on a root of its own halved the register clock spread
-before routing, but is not yet in the flow (`runs/rru_top_tree_probe.rst`).
-The project's flat timing across the levels still misses setup by 19.8 ps
-and hold by 6.1 ps on paths between them. `make signoff` has not yet run end
-to end from a clean checkout: on a fresh clone the partition passes sign-off
-and the top has been rebuilt through its route stage and first repair
-round (`runs/rru_top_clean.rst`). Every open item is in `signoff/pending`.
+**The partition `rru_link` is signed off; the top is not.** `make signoff`
+has run end to end on a clean clone of c78c615 (`runs/rru_top_clean.rst`,
+`runs/rru_link_clean.rst`), with each stage taken from its stamp or run
+there: `SIGNOFF PASS rru_link: 28 passed` and `SIGNOFF OPEN rru_top (not
+signed off): 24 passed; open: equiv, rtl, ir, slack, clocks`, where every
+failing item stands in `signoff/pending`. On that rebuild the top meets
+setup (+3.3 ps) and hold (+1.9 ps) in the functional and BIST modes at every
+corner, and DRC, LVS, routing, electrical, gate-level simulation, mutants
+and coverage pass; both scan simulations pass and the project's IR, Vt and
+hold-buffer checks pass. What stays open: the clock slew limit at three
+port registers of the dispatch stages (230 ps at TT against 60 ps), and on
+this rebuild the port skew limit at one of them (48.8 ps against 45.45 ps),
+which want the top's clock tree built again; the IR limit row, where the
+locked limit misstates the statement of work; the rtl check's register item
+on the synchroniser of the Gray count's merged top bit; three items where
+the sign-off command cannot serve the design (`tool:` rows), each with the
+project's own check that stands in; and the project's flat timing across
+the levels, which misses setup by 13.0 ps and hold by 4.2 ps on paths
+between them (see [Status](#status)). The main build's layout after its
+third repair round (`runs/rru_top_eco3.rst`) gave the same verdict.
+
+**The flow at HEAD differs from the one that made those layouts.** From
+ee9bd59 the tree stage of both levels estimates the wires before it reads
+the constraints, whose port reference had been chosen on cell delays alone
+(20 to 33 ps before the mean clock arrival at the top, 88 to 151 ps at the
+partition). From c766ea7 the top's tree puts the strip north of the
+partitions on a clock root of its own (`flow/north_roots.tcl`,
+`flow/north_balance.tcl`): that tree stage, run on the clean clone's
+placement, routed globally with no overflow, setup +2.5 ps, hold +4.5 ps
+and 911 hold buffers, with every port register within 12 ps of the mean
+clock arrival (`runs/rru_top_tree_probe.rst`). So
+`make signoff` at HEAD rebuilds both levels from the partition's tree
+stage; that rebuild has started (the partition's tree and route stages) but
+has not been signed off.
 
 ## Targets and results
 
@@ -44,30 +51,32 @@ Figures from the flow are estimates, because the register-file macro has only
 a typical view, which the constraints derate by 10%. Sign-off figures on the
 partition come from `signoff run signoff/rru_link.toml --record` on its
 repaired layout (`build/flow/rru_link/eco`, `make link-eco` at 52647b1 on the
-routed layout of the flow of b26a908).
+routed layout of the flow of b26a908); `make signoff` on a clean clone of
+c78c615 gave the same figures. The top's figures come from that `make
+signoff` run (the flow before ee9bd59), unless the row names another run.
 
 | Target | Limit | rru_link | rru_top | Run |
 | --- | --- | --- | --- | --- |
-| Testbench on RTL | 9 runs pass | pass | pass | sign-off `bench`: partition in its recorded run, top in its recorded run on the third round's layout (`runs/rru_top_eco3.rst`) |
+| Testbench on RTL | 9 runs pass | pass | pass | sign-off `bench` in `make signoff` on a clean clone of c78c615 (`runs/rru_top_clean.rst`); the same in the main build's recorded runs |
 | Link throughput (`bench_link_gbps`) | at least 140.0 | 140.8 | 140.8 | workload run, same |
-| Mutants caught (all, control) | 85% and 70% | 30 of 30, 20 of 20 | 28 of 30, 20 of 20 | partition: its recorded run; top: its recorded run on the third round's layout, and `make ci` on a clean clone of 7a461bd; survivors in `doc/verification.rst` |
+| Mutants caught (all, control) | 85% and 70% | 30 of 30, 20 of 20 | 28 of 30, 20 of 20 | same, and `make ci` on a clean clone of 7a461bd; survivors in `doc/verification.rst` |
 | Line and branch coverage | 90% | 100%, 100% | 100%, 100% | same runs; coverage is part of `make ci` |
 | Synthesized cells | 50,000 and 32,000 ceilings | 29,669 | 14,914 own | sign-off `size`; `runs/synthesis.rst` |
-| Setup slack, slow corner (sign-off) | 0 | +6.5 ps | +1.6 ps (-1.5 ps after the second repair round, -8.8 ps after the first, -74.6 ps before any) | partition: its recorded run; top: the recorded sign-off of the layout after the third repair round (`runs/rru_top_eco3.rst`, `make -o top-eco2 top-eco3` of 6828828) |
-| Hold slack, fast corner (sign-off) | 0 | +0.15 ps, every mode | +0.8 ps in func and bist (-0.8 ps after the second round); in shift and capture the 524 partition inputs from the ports at every corner, counted from the ideal clock edge (`tool:` rows) | same |
+| Setup slack, slow corner (sign-off) | 0 | +6.5 ps | +3.3 ps (main build after its third round +1.6 ps; -74.6 ps before any repair) | `make signoff` on a clean clone of c78c615 (`runs/rru_top_clean.rst`); main build: `runs/rru_top_eco3.rst` |
+| Hold slack, fast corner (sign-off) | 0 | +0.15 ps, every mode | +1.9 ps in func and bist (main build +0.8 ps); in shift and capture the 524 partition inputs from the ports at every corner (-420.1 ps at SS), counted from the ideal clock edge (`tool:` rows) | same |
 | Slew, load, fanout (sign-off `electrical`) | Liberty and SDC | pass | pass | same |
-| Clock slew and port skew (sign-off `clocks`) | 60 ps at TT, 45 ps | pass | port skew passes; clock slew 221 ps at TT on the three moved port registers | same |
-| Router violations, global route overflow | 0 | 0, 0 | 0 after the second round's violation-net step, 0; the third round routes nothing | `runs/rru_top_eco2.rst`, `runs/rru_top_eco3.rst` |
-| DRC, LVS (sign-off) | clean | pass, pass | pass (on the deck's sampled windows), pass | the recorded sign-off after the third round (`runs/rru_top_eco3.rst`) |
-| Gate-level bench, equivalence, crossings (sign-off) | pass | pass, pass, pass | pass (18 of 18), fail only on the partitions' scan_in pins (a `tool:` row), pass | the recorded sign-off after the third round (`runs/rru_top_eco3.rst`) |
-| Static IR at 1.0 x (sign-off) | 0.5% and 1.9% | pass (72.75 mW) | 3.78% VDD, 3.99% VSS, inside `u_link0`, with each SRAM at its view's power plus 1.8 mW (the locked limit misstates the statement of work, see Status) | partition: its recorded run; top: the recorded sign-off after the third round (`runs/rru_top_eco3.rst`) |
-| Static IR at 1.25 x and in shift, summed (own script) | 3% |  | 2.78% and 1.62% (VDD), 2.81% and 1.67% (VSS), with 1.8 mW an SRAM as the statement of work takes it; stands in for sign-off's ir (see Status) | `make check-ir` on the final layouts of both levels (the top's third round) |
-| Hold buffers | under 8% of cell area | 3.50% (2,284, the repair's 5 included) | 3.51% (1,172, the repair rounds' cells included) | `scripts/checks/vt_hold.py` of c1f8199 on the final layouts of both levels (the top's third round) |
-| SLVT cells | at most 25% | 5.1% | 7.3% | same |
-| Partition outline, utilization | 2:1 at 52% | 174.96 x 87.48 um, 48.0% of the core on the final layout | 40.7% of the top's region | sign-off `placement`; `scripts/check_floorplan.py` on the final layouts |
-| Channels between partitions | at most 10 um | | 8.208 um | `runs/rru_top_place.rst` |
-| Scan shift, 16 chains | every chain | 16 of 16 on the repaired partition | 16 of 16 through all five levels, on the top after its third round | `make scan-sim-link`, `make scan-sim-top` (22 passed) |
-| Flat timing across the hierarchy (own script) | 0 | partition-internal paths equal its own figures | func SS setup -19.8 ps between the levels (-2,329.5 ps in all) and +7.5 ps inside the top; FF hold -6.1 ps between the levels (-28.8 ps in all) and +3.9 ps inside the top; shift and capture hold +9.6 ps at SS and +0.1 ps at FF | `make check-flat-timing` on the final layouts of both levels (the top's third round), script of c1f8199, sign-off's extraction |
+| Clock slew and port skew (sign-off `clocks`) | 60 ps at TT, 45 ps | pass | clock slew 230.2 ps at TT on the three moved port registers; port skew 48.8 ps at FF at one of them (the main build passed port skew at 45.05 ps, with 221 ps of slew) | same |
+| Router violations, global route overflow | 0 | 0, 0 | 0 after the second round, 0; the third round routes nothing | `runs/rru_top_clean.rst` |
+| DRC, LVS (sign-off) | clean | pass, pass | pass (on the deck's sampled windows), pass | `make signoff` on a clean clone of c78c615 (`runs/rru_top_clean.rst`) |
+| Gate-level bench, equivalence, crossings (sign-off) | pass | pass, pass, pass | pass (18 of 18), fail only on the partitions' scan_in pins (a `tool:` row), pass | `make signoff` on a clean clone of c78c615 (`runs/rru_top_clean.rst`) |
+| Static IR at 1.0 x (sign-off) | 0.5% and 1.9% | pass (72.75 mW) | 3.78% VDD, 3.99% VSS, inside `u_link0`, with each SRAM at its view's power plus 1.8 mW (the locked limit misstates the statement of work, see Status) | `make signoff` on a clean clone of c78c615 (`runs/rru_top_clean.rst`) |
+| Static IR at 1.25 x and in shift, summed (own script) | 3% |  | 2.78% and 1.62% (VDD), 2.81% and 1.67% (VSS), with 1.8 mW an SRAM as the statement of work takes it; stands in for sign-off's ir (see Status) | `make check-ir` in `make signoff` on a clean clone of c78c615 (`runs/rru_top_clean.rst`); the same on the main build |
+| Hold buffers | under 8% of cell area | 3.50% (2,284) | 3.48% (1,158, the repair rounds' cells included) | `make check-vt-hold` in `make signoff` on a clean clone of c78c615 (`runs/rru_top_clean.rst`) |
+| SLVT cells | at most 25% | 5.1% | 7.2% | same |
+| Partition outline, utilization | 2:1 at 52% | 174.96 x 87.48 um, 48.0% of the core on the final layout | 40.6% of the top's region | sign-off `placement`; `scripts/check_floorplan.py` in `make signoff` on a clean clone of c78c615 (`runs/rru_top_clean.rst`) |
+| Channels between partitions | at most 10 um |  | 8.208 um | same |
+| Scan shift, 16 chains | every chain | 16 of 16 on the repaired partition | 16 of 16 through all five levels | `make scan-sim-link`, `make scan-sim-top` in `make signoff` on a clean clone of c78c615 (`runs/rru_top_clean.rst`) |
+| Flat timing across the hierarchy (own script) | 0 | partition-internal paths equal its own figures | func and bist SS setup -13.0 ps between the levels (-632.3 ps in all; `cli2_rsp_ready` into `u_link2`'s response port registers) and +8.5 ps inside the top; FF hold -4.2 ps between the levels (-10.2 ps in all; `cli0_rsp_ready` into `u_link0`) and +1.9 ps inside the top; shift and capture hold +10.1 ps at SS and +0.1 ps at FF (main build: -19.8 ps and -6.1 ps between the levels) | `make check-flat-timing` in `make signoff` on a clean clone of c78c615 (`runs/rru_top_clean.rst`), sign-off's extraction |
 | Four-state reset simulation | no unknown control output | pass | pass | `make reset-sim` (60 passed) |
 | Protocol models | no error or deadlock | both pass | | `make model` |
 
@@ -167,14 +176,27 @@ What is closed:
   and gatesim pass. The third round (`make -o top-eco2 top-eco3`, one go,
   8 minutes) changed only the flavour of three buffers that clock `u_link0`
   alone, judging each corner in a session of its own as sign-off does.
+- `make signoff` ran end to end on a clean clone of c78c615 (4 hours 18
+  minutes of its own, beside a tree probe and CI; `runs/rru_top_clean.rst`):
+  the stages before the top's second repair round came from their stamps,
+  written by `make` on the same clone in the working session before; the
+  second and third repair rounds, both sign-offs, both scan simulations and
+  every project script ran in it. The second round started a minute earlier
+  in a separate `make top-eco2` on the clone, with both runs taking the
+  top's repair stages through a file lock. Its results are the ones in the
+  table above; the run's exit status was 2, for the top's open sign-off
+  items and the flat timing check.
 
 What is open (each stands in `signoff/pending`):
 
-- The top's final layout (`build/flow/rru_top/eco3`) misses the clock slew
-  limit at the three port registers whose first-round clock buffers the
-  second round took out (221 ps at TT against 60 ps); port skew passes,
-  with those registers at its late end (45.05 ps at FF against 45.45 ps).
-  A fourth round put clock repeaters at them (`runs/rru_top_eco4.rst`): their
+- The top's final layout misses the clock slew limit at the three port
+  registers whose first-round clock buffers the second round took out: on
+  the clean clone's rebuild 230.2 ps at TT against 60 ps, and port skew
+  48.8 ps at FF against 45.45 ps at one of them (`skid_data[6]` of dispatch
+  stage 0); on the main build (`build/flow/rru_top/eco3`) 221 ps, with port
+  skew passing at 45.05 ps. Both builds' first rounds moved the same three
+  registers and their second rounds took them back, with the same cell
+  names. A fourth round put clock repeaters at them (`runs/rru_top_eco4.rst`): their
   slew met the limit, but they came later, and routing a twelve-load clock
   net again whole broke hold on 40 endpoints (-19.6 ps) and port skew, so
   it was rejected.
@@ -198,16 +220,19 @@ What is open (each stands in `signoff/pending`):
   their registers 37 to 126 ps after the mean, so no nearby leaf is early
   enough for the port skew limit. A tree probe (`make top-probe-north`,
   `runs/rru_top_tree_probe.rst`) gave the north strip's registers a root of
-  their own behind two delay buffers: before routing, the register clock
-  spread (5% to 95%) fell from 90.6 to 49.5 ps at FF and from 102.4 to
-  66.2 ps at SS, with every port register within 21 ps of the mean. The
-  flow's repair after that tree then missed hold by 382 ps at SS on a scan
-  hop into a lockup latch, next to two copies of the top's clock
-  multiplexer that the probe's tree step made. A second root for the 54
-  sinks outside the central channel kept the copies out (spread 49.5 ps at
-  FF and 62.5 ps at SS), but its repair needed 1,464 hold buffers against
-  the top tree's 960 and its global route overflowed on M6 and M7, so the
-  probe is not in the flow.
+  their own. Its first runs made two copies of the clock multiplexer, or
+  overflowed global route with a second root's wire over `u_link2`, and
+  needed more hold buffers. The copies come from the tree builder's cloning
+  of a gater whose loads stand far apart, and stop with the scattered sinks
+  on the north root; the extra hold buffers came from the ports' reference,
+  chosen before the wires were estimated (fixed in the flow at ee9bd59).
+  With the north root brought to the core's arrival after the tree, the
+  probe routed globally with no overflow, setup +2.5 ps and hold +4.5 ps,
+  911 hold buffers (2.9%), a register clock spread of 52.1 ps at FF and
+  66.9 ps at SS (the top's own tree at the same thread count: 105.2 and
+  133.5 ps), and every port register within 12 ps of the mean. That tree
+  is the top's tree in the flow from c766ea7; it has not been routed in
+  detail.
 - Three items where the sign-off command cannot serve the design or a locked
   limit misstates the statement of work, each with the project's check that
   stands in (tried again with signoff 1.6d: the same):
@@ -234,42 +259,26 @@ What is open (each stands in `signoff/pending`):
   check's points list also leaves `u_ring_node.held_byte[0]` and
   `held_byte[2]` undecided.
 - Flat timing reads the paths between the levels worse than the two-level
-  sign-off does: on the final layouts, func setup -19.8 ps (from the
-  `cli1_rsp_ready` port into `u_link1`'s response port registers) and FF
-  hold -6.1 ps (from `u_link3/alloc_ready` into dispatch stage 3) between
-  the levels, where sign-off passes with +1.6 ps and +0.8 ps. On the
-  `cli*_rsp_ready` ports flat timing misses setup and hold at once, so a
-  delay on the top's side cannot mend both; the partitions' paths from
-  that input want to be shorter. In the two worst paths the partition's
-  capturing flip-flop sees the clock 13 ps before the mean of the top's
-  port registers at SS and 74 ps after it at FF (`runs/rru_top_eco3.rst`);
-  a likely cause, not measured, is that the partitions' clock branches run
+  sign-off does: on the clean clone's rebuild, func and bist setup -13.0 ps
+  at SS (from `cli2_rsp_ready` into `u_link2`'s response port registers,
+  -632.3 ps in all) and FF hold -4.2 ps (from `cli0_rsp_ready` into
+  `u_link0`, -10.2 ps in all) between the levels, where sign-off passes
+  with +3.3 ps and +1.9 ps; on the main build -19.8 ps and -6.1 ps (from
+  `u_link3/alloc_ready` into dispatch stage 3). On the `cli*_rsp_ready`
+  ports flat timing misses setup and hold at once, so a delay on the top's
+  side cannot mend both; the partitions' paths from that input want to be
+  shorter. In the main build's two worst paths the partition's capturing
+  flip-flop sees the clock 13 ps before the mean of the top's port
+  registers at SS and 74 ps after it at FF (`runs/rru_top_eco3.rst`); a
+  likely cause, not measured, is that the partitions' clock branches run
   through long wires whose delay scales less between corners than the top
   tree's buffers do.
-- `make signoff` has not run end to end from a clean checkout, and
-  `make top-eco2` has not run its whole stage in one go. On a fresh clone
-  (of 773631b, then 1cd3185, whose files differ only in records and the
-  README):
-  - `make link-abstract` rebuilt the partition in 110 minutes, with the same
-    floorplan, placement, tree, routed and repaired databases, netlist and
-    LEF byte for byte, and a GDS, SPEF and Liberty views that differ only
-    in dates and in the order of one pin's timing groups
-    (`runs/rru_link_clean.rst`). `signoff run signoff/rru_link.toml` there
-    passes (`SIGNOFF PASS rru_link: 28 passed`, 76 minutes with `-j 6`,
-    the main build's figures).
-  - `make top-eco3` rebuilt the top from its synthesis through its route
-    stage in one go, with no cap and no swap: the detailed route ended with
-    no violation after 20 passes, in 2 hours 32 minutes at 40.9 GB
-    (`runs/rru_top_clean.rst`). That layout is its own, not the main
-    build's (setup -60.5 ps and hold -24.3 ps before repair, against
-    -74.6 ps and -31.1 ps), so the repair rounds, tuned on the main
-    build's, must be judged on it again.
-  - The first repair round (`make top-eco`) then ran its whole stage in
-    one go for the first time: setup -0.5 ps and hold -16.5 ps in the
-    stage's final report (main build's first round: -8.8 ps and -14.4 ps).
-    The second round was running when the working session ended. Every
-    stage up to the first round has its stamp in the clone, so `make` takes
-    up from the second round.
-  - In the main build, the top's stages before its repair rounds have no
-    current stamps, so `make` there would build the top again from its
-    floorplan.
+- The second repair round's stage ran whole under `make` only on the clean
+  clone; in the main build it was finished by hand (above).
+- In the main build, the top's stages before its repair rounds have no
+  current stamps, and from ee9bd59 both levels' tree stages changed, so
+  `make signoff` at HEAD rebuilds the partition from its tree stage and the
+  top from its synthesis. That rebuild has started in the main build at
+  the flow of ee9bd59 (the partition's tree and route stages) and has not
+  been signed off; the top's repair rounds were tuned on the old tree
+  and must be judged on the new one.
