@@ -273,6 +273,24 @@ recorded layouts and their sign-off come from the flow before it. The probe
 reads its constraints through ``flow/probe/wired.sdc`` (``PROBE_WIRED=1``),
 which estimates the wires first.
 
+The partition was then rebuilt from its tree stage at ee9bd59 in the main
+build (``make link-abstract``, 8 threads). Its tree stage now wrote
+``u_tags.g_group[7].g_entry[5].source[3]`` as the ports' reference, the
+register that the wired read above had chosen. The flow's own reports,
+before and after the change:
+
+.. code-block:: text
+
+   stage            flow before ee9bd59 (clean clone)          ee9bd59 (main build)
+   after the tree   setup +51.4 ps, hold +3.4 ps, 2,021 hold buffers   setup +41.3 ps, hold +3.4 ps, 1,972 hold buffers
+   global route     setup +11.4 ps, hold +6.0 ps, 2,279 hold buffers   setup +11.4 ps, hold +6.0 ps, 2,230 hold buffers
+   final report     setup -8.8 ps, hold -1.2 ps                        setup -3.9 ps, hold -0.4 ps
+
+Detailed route ended with no violation. The final report reads the SDC
+that the tree stage wrote, so the two columns are read against different
+references. The partition's repair round, views and sign-off had not run
+on it when the working session ended.
+
 The copies of the multiplexer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -287,8 +305,8 @@ of its own they stand alone behind the multiplexer. Hanging them on the
 north root as well (``PROBE_SIDE_AT=north``) keeps them joined: no copy was
 made.
 
-Runs of this session
-~~~~~~~~~~~~~~~~~~~~
+Runs of the second set
+~~~~~~~~~~~~~~~~~~~~~~
 
 Each row is one run of ``make top-probe-north top-probe-hold
 top-probe-north-grt`` on the clean checkout's placement with

@@ -451,4 +451,14 @@ extracted parasitics at 6_final.
      - not routed
      - the north-root tree with the constraints read after the wires; 911 hold buffers (2.9%), the probe's fourth run figure for figure
      - ``rru_top_tree_probe.rst``
+   * - ``rru_link``
+     - ee9bd59 (``make link-abstract`` in the main build, from the tree stage; constraints read after the wires)
+     - 6_final, routed, GDS (repair round running at the end of the working session)
+     - -3.9 ps (flow's final report; -8.8 ps on the flow before ee9bd59)
+     - -4.6 ps
+     - -0.4 ps (flow's final report; -1.2 ps before)
+     - 0
+     - 0 (router)
+     - after the tree +41.3 ps and 1,972 hold buffers (before: +51.4 ps, 2,021); global route +11.4 ps, +6.0 ps, 2,230 hold buffers (before: +11.4 ps, +6.0 ps, 2,279); the reference pin of the ports now within a few picoseconds of the mean
+     - ``rru_top_tree_probe.rst``
 

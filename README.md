@@ -42,8 +42,11 @@ placement, routed globally with no overflow, setup +2.5 ps, hold +4.5 ps
 and 911 hold buffers, with every port register within 12 ps of the mean
 clock arrival (`runs/rru_top_tree_probe.rst`). So
 `make signoff` at HEAD rebuilds both levels from the partition's tree
-stage; that rebuild has started (the partition's tree and route stages) but
-has not been signed off.
+stage. In the main build that rebuild has taken the partition through its
+final report (setup -3.9 ps and hold -0.4 ps before its repair round, against
+-8.8 ps and -1.2 ps on the old flow; `runs/runs.rst`); its repair round was
+running when the working session ended, and neither level has been signed
+off on the new flow.
 
 ## Targets and results
 
@@ -161,14 +164,13 @@ What is closed:
   grid, crossings, power, bench and coverage checks
   (`runs/rru_top_signoff2.rst`) and gatesim, and its 16 chains shift through
   all five levels.
-- `.ci/run` passes on a clean clone of 64455d4 with an empty HOME ("ci: every
-  check passed", 126 minutes with `CI_JOBS=3 CI_FLOW_CORES=4` beside the
-  project checks and a rebuild of the partition). On a clean clone of
-  81507ee, which adds the analysis and probe makefiles, it passed the static
-  checks, the flow checks and the top's function checks (design, bench,
-  coverage, mutants); the partition's mutants check was still running when
-  the working session ended, so that run gave no verdict. Later commits
-  change records and this file.
+- `.ci/run` passes on a clean clone of c78c615 with an empty HOME ("ci:
+  every check passed", 2 hours 40 minutes with `CI_JOBS=3 CI_FLOW_CORES=4`
+  beside the clean clone's sign-offs and the tree probe), as it did on
+  64455d4. The later commits change the tree stage's scripts (which CI does
+  not run), the probe, records and this file; on a fresh clone of 3ac01eb
+  `make ci-static` passed with an empty HOME (60 reset checks) and `make -n
+  ci` reads the makefiles without error.
 - The top after three repair rounds after routing (`runs/rru_top_eco.rst`,
   `runs/rru_top_eco2.rst`, `runs/rru_top_eco3.rst`): routed with no router
   violation; sign-off's setup and hold pass in func and bist at every
@@ -279,6 +281,6 @@ What is open (each stands in `signoff/pending`):
   current stamps, and from ee9bd59 both levels' tree stages changed, so
   `make signoff` at HEAD rebuilds the partition from its tree stage and the
   top from its synthesis. That rebuild has started in the main build at
-  the flow of ee9bd59 (the partition's tree and route stages) and has not
+  the flow of ee9bd59 (the partition through its final report) and has not
   been signed off; the top's repair rounds were tuned on the old tree
   and must be judged on the new one.
