@@ -6,7 +6,7 @@ package rru_pkg;
   localparam int TAG_BITS = 7;
   localparam int TAGS = 128;
   localparam int SLOT_BITS = 7;
-  localparam int ATOMIC_SLOTS = 64;
+  localparam int ATOMIC_SLOTS = 32;
   localparam int LINKS = 4;
   localparam int INFO_BITS = 11;
   localparam int ALLOC_BITS = FLIT_BITS + SLOT_BITS;

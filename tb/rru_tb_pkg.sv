@@ -4,7 +4,7 @@ package rru_tb_pkg;
   localparam int LINKS = 4;
   localparam int TAGS = 128;
   localparam int NODES = 5;
-  localparam int ATOMIC_SLOTS = 64;
+  localparam int ATOMIC_SLOTS = 32;
   localparam int VECTOR_WORDS = 1 << 15;
 
   // vector records, bits 127:124 of a record's first word
