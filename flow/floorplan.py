@@ -82,15 +82,10 @@ def macro_pairs(settings, macro_size):
 def partition(settings, area, macro_size):
     margin = settings["margin"]
     aspect = settings["aspect"]
-    needed = (area["routed_cell_area"] + area["macro_area"]) / settings["utilization"]
 
-    # Solve (aspect * h - 2m)(h - 2m) = needed for the die height.
-    a = aspect
-    b = -2 * margin * (aspect + 1)
-    c = 4 * margin * margin - needed
-    height = (-b + math.sqrt(b * b - 4 * a * c)) / (2 * a)
-    height = snap_up(height, 2 * ROW_HEIGHT * 2)
-    width = round(aspect * height, 4)
+    # Take the core's height in whole rows, and the width at the aspect ratio on the site grid.
+    height = round(settings["rows"] * ROW_HEIGHT + 2 * margin, 4)
+    width = snap_down(aspect * height, SITE_WIDTH)
     core = [margin, margin, round(width - margin, 4), round(height - margin, 4)]
 
     # Place the row of facing pairs across the middle, flush with the core's east edge.
@@ -108,11 +103,13 @@ def partition(settings, area, macro_size):
         slots.append({"MY": [x, row_y], "R0": [round(x + facing, 4), row_y]})
 
     core_area = (core[2] - core[0]) * (core[3] - core[1])
+    planned = (area["routed_cell_area"] + area["macro_area"]) / core_area
+    print(f"planned utilization {planned:.1%} against {settings['utilization']:.0%}")
     return {
         "die": [0.0, 0.0, width, height], "core": core, "slots": slots,
         "macro_size": [macro_width, macro_height], "channel": round(facing - macro_width, 4),
         "blockage": [core[0], blockage_y, core[2], core[3]],
-        "planned_utilization": round((area["routed_cell_area"] + area["macro_area"]) / core_area, 4),
+        "planned_utilization": round(planned, 4),
     }
 
 
@@ -223,6 +220,8 @@ def main():
     plan["level"] = args.level
     plan["settings"] = settings
     plan["pins"] = expand_pins(settings, names)
+    if "middle_span" in settings:
+        plan["middle_span"] = settings["middle_span"]
     die, core = plan["die"], plan["core"]
     print(f"{args.level}: die {die[2]:.3f} x {die[3]:.3f} um, core {core[2] - core[0]:.3f} x {core[3] - core[1]:.3f} um")
 

@@ -14,6 +14,11 @@ proc edge_span { span } {
     lassign $::floorplan(blockage) x1 y1 x2 y2
     return "0-$y1"
   }
+  if { $span eq "middle" } {
+    lassign $::floorplan(die) x1 y1 x2 y2
+    set half [expr { $::floorplan(middle_span) / 2.0 }]
+    return "[expr { ($x1 + $x2) / 2.0 - $half }]-[expr { ($x1 + $x2) / 2.0 + $half }]"
+  }
   if { $span eq "region" } {
     lassign $::floorplan(region) x1 y1 x2 y2
     return "$x1-$x2"

@@ -88,7 +88,7 @@ def level_blocks(block, settings):
     return partitions, macros
 
 
-def check_utilization(check, block, settings, area):
+def check_utilization(check, block, settings, area, final):
     cells = 0.0
     total = 0.0
     for inst in block.getInsts():
@@ -111,9 +111,9 @@ def check_utilization(check, block, settings, area):
     if area is None:
         area = box(block, block.getCoreArea())
     utilization = total / ((area[2] - area[0]) * (area[3] - area[1]))
-    low, high = settings["placed_utilization"]
+    low, high = settings["final_utilization" if final and "final_utilization" in settings else "placed_utilization"]
     check.expect(low <= utilization <= high,
-                 f"utilization {utilization:.1%} (cells {cells:.0f} um2) within {low:.0%} to {high:.0%}")
+                 f"utilization {utilization:.1%} (cells {cells:.0f} um2) within {low:.1%} to {high:.1%}")
 
 
 def check_macros(check, block, settings, plan, macros):
@@ -209,6 +209,9 @@ def pin_span(block, plan, group, partitions, die):
         return (die[1], plan["blockage"][1])
     if span == "region":
         return (plan["region"][0], plan["region"][2])
+    if span == "middle":
+        middle = (die[0] + die[2]) / 2
+        return (middle - plan["middle_span"] / 2, middle + plan["middle_span"] / 2)
     inst = partitions.get(span)
     if inst is None:
         return (0.0, -1.0)
@@ -328,6 +331,7 @@ def main():
     parser.add_argument("--lef", nargs="*", default=[])
     parser.add_argument("--flow", required=True, help="the flow folder")
     parser.add_argument("--plan", help="floorplan.json written by floorplan.py")
+    parser.add_argument("--final", action="store_true", help="hold utilization to the final layout's range")
     args = parser.parse_args()
     if not (args.odb or args.def_file):
         raise SystemExit("check_floorplan: give --odb or --def")
@@ -345,7 +349,7 @@ def main():
     check_outline(check, block, settings, plan)
     partitions, macros = level_blocks(block, settings)
     region = plan.get("region")
-    check_utilization(check, block, settings, region)
+    check_utilization(check, block, settings, region, args.final)
     check_macros(check, block, settings, plan, macros)
     if args.level == "rru_link":
         check_blockage(check, block, settings, plan)
