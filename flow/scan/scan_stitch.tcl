@@ -184,6 +184,25 @@ proc scan_downstream { net } {
   return NULL
 }
 
+# Follow a net back through buffers to a hardened block's output pin.
+proc scan_upstream_block { net } {
+  for { set depth 0 } { $net != "NULL" && $depth < 50 } { incr depth } {
+    set driver [scan_driver $net]
+    if { $driver == "NULL" || [scan_is_bterm $driver] } {
+      return NULL
+    }
+    set inst [$driver getInst]
+    if { [[$inst getMaster] isBlock] } {
+      return $driver
+    }
+    if { ![scan_is_buffer [[$inst getMaster] getName]] } {
+      return NULL
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return NULL
+}
+
 proc scan_net_of { iterm name } {
   set net [$iterm getNet]
   if { $net == "NULL" } {
@@ -507,45 +526,74 @@ for { set k 0 } { $k < $chain_count } { incr k } {
     set entry_net [odb::dbNet_create $block [format $entry_format $k]]
     $entry_bterm connect $entry_net
   }
-
-  # Find the chain's exit: a block's scan input fed by this port, or the scan output port
-  set exit_iterm [scan_downstream $entry_net]
-  if { $exit_iterm != "NULL" && ![scan_is_bterm $exit_iterm] } {
-    set exit_name "[[$exit_iterm getInst] getName]/[[$exit_iterm getMTerm] getName]"
-    set old_net [$exit_iterm getNet]
-    $exit_iterm disconnect
-    scan_prune_net $old_net
-    set exit_net [odb::dbNet_create $block "scan_lockup_${k}_q"]
-    $exit_iterm connect $exit_net
-  } else {
-    set exit_iterm NULL
-    set exit_name [format $exit_format $k]
-    set exit_bterm [$block findBTerm $exit_name]
-    if { $exit_bterm == "NULL" || [$exit_bterm getIoType] != "OUTPUT" } {
-      error "scan: output port $exit_name not found"
-    }
-    set exit_net [$exit_bterm getNet]
-    if { $exit_net != "NULL" && [llength [scan_sinks $exit_net]] == 1 } {
-      set driver [scan_driver $exit_net]
-      if { $driver != "NULL" } {
-        $driver disconnect
-        scan_prune_inst [$driver getInst]
-      }
-    } else {
-      set exit_net [odb::dbNet_create $block "scan_lockup_${k}_q"]
-      $exit_bterm connect $exit_net
-    }
+  set exit_name [format $exit_format $k]
+  set exit_bterm [$block findBTerm $exit_name]
+  if { $exit_bterm == "NULL" || [$exit_bterm getIoType] != "OUTPUT" } {
+    error "scan: output port $exit_name not found"
   }
 
-  # Buffer the scan input at its port, because every port of a level meets a buffer first
-  set previous_net [odb::dbNet_create $block "scan_in_buffered_$k"]
-  set entry_buffer [odb::dbInst_create $block $port_buffer_master "scan_in_buffer_$k"]
-  [$entry_buffer findITerm A] connect $entry_net
-  [$entry_buffer findITerm Y] connect $previous_net
-  lassign [$entry_bterm getFirstPinLocation] found previous_x previous_y
-  if { $found } {
-    $entry_buffer setLocation $previous_x $previous_y
-    $entry_buffer setPlacementStatus PLACED
+  # Put the level's own segment after the last block, where a block's scan
+  # output feeds the scan output port, so that every block's scan pins keep
+  # their connection from the netlist.
+  set before {}
+  set tail_iterm NULL
+  if { [$exit_bterm getNet] != "NULL" } {
+    set tail_iterm [scan_upstream_block [$exit_bterm getNet]]
+  }
+  if { $tail_iterm != "NULL" } {
+    set iterm $tail_iterm
+    while { $iterm != "NULL" } {
+      set inst [$iterm getInst]
+      set before [linsert $before 0 [$inst getName]]
+      set block_in [$inst findITerm [format $entry_format $k]]
+      if { $block_in == "NULL" || [$block_in getNet] == "NULL" } {
+        error "scan: [$inst getName] has no connected [format $entry_format $k]"
+      }
+      set iterm [scan_upstream_block [$block_in getNet]]
+    }
+    set old_net [$exit_bterm getNet]
+    $exit_bterm disconnect
+    scan_prune_net $old_net
+    set exit_iterm NULL
+    set exit_net [odb::dbNet_create $block "scan_out_net_$k"]
+    $exit_bterm connect $exit_net
+    set previous_net [scan_net_of $tail_iterm "scan_from_[[$tail_iterm getInst] getName]_$k"]
+    set found 0
+  } else {
+    # Find the chain's exit: a block's scan input fed by this port, or the scan output port
+    set exit_iterm [scan_downstream $entry_net]
+    if { $exit_iterm != "NULL" && ![scan_is_bterm $exit_iterm] } {
+      set exit_name "[[$exit_iterm getInst] getName]/[[$exit_iterm getMTerm] getName]"
+      set old_net [$exit_iterm getNet]
+      $exit_iterm disconnect
+      scan_prune_net $old_net
+      set exit_net [odb::dbNet_create $block "scan_lockup_${k}_q"]
+      $exit_iterm connect $exit_net
+    } else {
+      set exit_iterm NULL
+      set exit_net [$exit_bterm getNet]
+      if { $exit_net != "NULL" && [llength [scan_sinks $exit_net]] == 1 } {
+        set driver [scan_driver $exit_net]
+        if { $driver != "NULL" } {
+          $driver disconnect
+          scan_prune_inst [$driver getInst]
+        }
+      } else {
+        set exit_net [odb::dbNet_create $block "scan_lockup_${k}_q"]
+        $exit_bterm connect $exit_net
+      }
+    }
+
+    # Buffer the scan input at its port, because every port of a level meets a buffer first
+    set previous_net [odb::dbNet_create $block "scan_in_buffered_$k"]
+    set entry_buffer [odb::dbInst_create $block $port_buffer_master "scan_in_buffer_$k"]
+    [$entry_buffer findITerm A] connect $entry_net
+    [$entry_buffer findITerm Y] connect $previous_net
+    lassign [$entry_bterm getFirstPinLocation] found previous_x previous_y
+    if { $found } {
+      $entry_buffer setLocation $previous_x $previous_y
+      $entry_buffer setPlacementStatus PLACED
+    }
   }
 
   # Connect scan inputs along the order, with a lockup wherever the test clock changes
@@ -626,7 +674,7 @@ for { set k 0 } { $k < $chain_count } { incr k } {
     }
   }
 
-  lappend records [dict create index $k order $order exit $exit_name then $then final_port $final_port crossings $crossings]
+  lappend records [dict create index $k order $order before $before exit $exit_name then $then final_port $final_port crossings $crossings]
 }
 puts "scan: removed $::scan_removed tie cells and buffers that drove the chain ends"
 set total_wire_um [expr {$total_wire / double([$block getDbUnitsPerMicron])}]
@@ -659,6 +707,9 @@ puts $report [format "%-5s %-6s %-9s %-40s %-40s %s" chain length inverting "fir
 foreach record $records {
   set order [dict get $record order]
   set exit_text [dict get $record exit]
+  if { [llength [dict get $record before]] > 0 } {
+    set exit_text "after [join [dict get $record before] {, }], to $exit_text"
+  }
   if { [llength [dict get $record then]] > 0 } {
     set exit_text "$exit_text, then [join [dict get $record then] {, }] to [dict get $record final_port]"
   }
@@ -692,11 +743,16 @@ foreach record $records {
   foreach name [dict get $record then] {
     lappend then [scan_json_string $name]
   }
+  set before {}
+  foreach name [dict get $record before] {
+    lappend before [scan_json_string $name]
+  }
   set k [dict get $record index]
   puts -nonewline $json $separator
   puts $json "    \{"
   puts $json "      \"index\": $k,"
   puts $json "      \"scan_in\": [scan_json_string [format $entry_format $k]],"
+  puts $json "      \"before\": \[[join $before {, }]\],"
   puts $json "      \"exit\": [scan_json_string [dict get $record exit]],"
   puts $json "      \"then\": \[[join $then {, }]\],"
   puts $json "      \"scan_out\": [scan_json_string [dict get $record final_port]],"
