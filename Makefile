@@ -16,7 +16,6 @@ BUILD := build
 -include flow/scan/scan.mk
 -include scripts/checks.mk
 -include scripts/analysis/analysis.mk
--include flow/probe/probe.mk
 
 .PHONY: help lock design-bench early ci signoff
 
@@ -71,7 +70,7 @@ signoff:
 	$(MAKE) --no-print-directory link-abstract || status=1; \
 	$(SIGNOFF) run signoff/rru_link.toml -j 8 || status=1; \
 	$(MAKE) --no-print-directory scan-sim-link || status=1; \
-	$(MAKE) --no-print-directory top-eco3 || status=1; \
+	$(MAKE) --no-print-directory top-eco || status=1; \
 	$(SIGNOFF) run signoff/rru_top.toml -j 8 || status=1; \
 	$(MAKE) --no-print-directory scan-sim-top project-checks || status=1; \
 	exit $$status

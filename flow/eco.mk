@@ -15,10 +15,10 @@ $(call flow_orfs,$(1)) \
   ECO_ROUTED_REPORTS=$(FLOW_BUILD)/$(1)/reports
 endef
 
-# Per level: the clocks whose late port registers the repair moves up their
-# clock path, and how far from the mean arrival they may stay, in ps (flow/eco_clock.tcl)
+# Per level settings of the repair. Neither level moves registers on its clock
+# tree here: the trees meet the port skew and clock slew limits themselves.
 LINK_ECO_SETTINGS =
-TOP_ECO_SETTINGS = ECO_PORT_SKEW_CLOCKS=clk ECO_PORT_SKEW_TARGET=40
+TOP_ECO_SETTINGS =
 
 # Repair after detailed routing, then the final report and GDS of ORFS (1: level, 2: target prefix, 3: route settings,
 # 4: repair settings)
@@ -28,7 +28,7 @@ $(2)-eco: $(2)-final
 	$$(FLOW_STAGE) --stamp $$(FLOW_BUILD)/$(1)/stamps/eco \
 	  --inputs $$(call flow_results,$(1))/6_final.odb $$(call flow_results,$(1))/6_final.spef \
 	    $$(FLOW_BUILD)/$(1)/reports/5_route_drc.rpt \
-	    $$(FLOW_ROOT)/flow/eco.tcl $$(FLOW_ROOT)/flow/eco_cells.tcl $$(FLOW_ROOT)/flow/eco_clock.tcl $$(FLOW_ROOT)/flow/eco_unrouted.tcl \
+	    $$(FLOW_ROOT)/flow/eco.tcl $$(FLOW_ROOT)/flow/eco_cells.tcl $$(FLOW_ROOT)/flow/eco_unrouted.tcl \
 	    $$(FLOW_ROOT)/flow/eco.mk $$(call flow_constraints_of,$(1)) \
 	    $$(wildcard $$(FLOW_ROOT)/flow/eco/$(1).sdc) \
 	  --settings "$$($(3)) $$($(4))" \

@@ -104,7 +104,6 @@ proc eco_slew_nets { block } {
   return $nets
 }
 
-source $::env(FLOW_SCRIPTS)/eco_clock.tcl
 source $::env(FLOW_SCRIPTS)/eco_unrouted.tcl
 
 # Give the next larger drive of a cell's master in its flavour, or nothing
@@ -131,13 +130,11 @@ proc eco_larger { inst } {
 
 # Nets of the detailed route's last violations, routed again from scratch
 set violation_nets [eco_violation_nets $::env(ECO_ROUTED_REPORTS)/5_route_drc.rpt]
-# Clocks whose late port registers move up their clock path (eco_clock.tcl)
-set port_skew_clocks [expr { [info exists ::env(ECO_PORT_SKEW_CLOCKS)] ? $::env(ECO_PORT_SKEW_CLOCKS) : {} }]
 
 set hold_pins [eco_hold_pins $hold_target $setup_target $hold_delay_slow]
 set slew_nets [eco_slew_nets $block]
 set cell_eco [expr { [llength $hold_pins] > 0 || [dict size $slew_nets] > 0 || [llength $violation_nets] > 0 \
-  || [llength $port_skew_clocks] > 0 || [sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_target }]
+  || [sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_target }]
 if { $cell_eco } {
   # Track the nets that the edits change, for the incremental global route
   remove_fillers
@@ -147,18 +144,6 @@ if { $cell_eco } {
   global_route -start_incremental
 }
 
-# Clock pins first, since they move the hold checks. Clock nets are taken for
-# routing here, which eco_take_net leaves out.
-foreach clock_name $port_skew_clocks {
-  foreach name [eco_port_clock_moves $clock_name $::env(ECO_PORT_SKEW_TARGET)] {
-    if { $name ni $eco_nets } {
-      lappend eco_nets $name
-    }
-  }
-}
-if { [llength $port_skew_clocks] > 0 } {
-  set hold_pins [eco_hold_pins $hold_target $setup_target $hold_delay_slow]
-}
 # Reconnect one load of each such net, so that the incremental global route
 # takes the net as changed and gives it new guides
 foreach name $violation_nets {

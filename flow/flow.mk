@@ -21,9 +21,6 @@ LINK_VIEWS = $(FLOW_BUILD)/rru_link/views
 
 include $(FLOW_ROOT)/flow/route.mk
 include $(FLOW_ROOT)/flow/eco.mk
-include $(FLOW_ROOT)/flow/eco2.mk
-include $(FLOW_ROOT)/flow/eco3.mk
-include $(FLOW_ROOT)/flow/eco4.mk
 
 flow_results = $(FLOW_BUILD)/$(1)/results
 flow_sdc_of = $(if $(filter rru_link,$(1)),$(LINK_SDC),$(TOP_SDC))
@@ -183,7 +180,7 @@ flow-pictures:
 	  PICTURE_PNG=$(FLOW_ROOT)/runs/rru_top_place.png openroad -no_init -no_splash -exit $(FLOW_ROOT)/flow/picture.tcl
 
 # Layout pictures of the final layouts; FINAL_TOP_ODB picks another top database
-FINAL_TOP_ODB ?= $(FLOW_BUILD)/rru_top/eco3/results/6_final.odb
+FINAL_TOP_ODB ?= $(FLOW_BUILD)/rru_top/eco/results/6_final.odb
 flow-final-pictures:
 	QT_QPA_PLATFORM=offscreen PICTURE_ODB=$(FLOW_BUILD)/rru_link/eco/results/6_final.odb PICTURE_PIXELS=1200 \
 	  PICTURE_PNG=$(FLOW_ROOT)/runs/rru_link_final.png openroad -no_init -no_splash -exit $(FLOW_ROOT)/flow/picture.tcl

@@ -9,10 +9,10 @@ patience = 2
 # The five scan clocks come from one tester timing generator, 2 ns apart.
 related_clocks = [["scan_clk_top", "scan_clk_l0", "scan_clk_l1", "scan_clk_l2", "scan_clk_l3"]]
 
-# The layout to judge: the final one after the third post-route repair round.
+# The layout to judge: the final one after the post-route repair stage.
 # -D layout=build/flow/rru_top/results/3_place runs the logic checks on the placed top.
 [vars]
-layout = "build/flow/rru_top/eco3/results/6_final"
+layout = "build/flow/rru_top/eco/results/6_final"
 
 [files]
 synth = "build/flow/rru_top/results/1_2_yosys.v"
@@ -58,11 +58,6 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops, chains and lockup latches are added in the layout, and scan_en low gives the functional netlist"
-
-# Registers that synthesis merged
-[[retimed]]
-registers = ["misaligned_gray[15]"]
-reason = "the Gray counter's top bit equals its binary copy's top bit in every state (gray = count ^ count >> 1), so synthesis keeps one register for both"
 
 [[allow]]
 what = "latch"

@@ -48,9 +48,8 @@ def kit_libs(corner):
     return libs
 
 
-# Folder of each level's final repaired layout: the top takes three repair rounds
-# (flow/eco.mk, flow/eco2.mk, flow/eco3.mk), the partition one.
-REPAIR_FOLDER = {"rru_link": "eco", "rru_top": "eco3"}
+# Folder of each level's final layout after its post-route repair stage
+REPAIR_FOLDER = {"rru_link": "eco", "rru_top": "eco"}
 
 
 def stage_file(level, stage, suffix):
