@@ -17,3 +17,15 @@ clock-pins:
 	  openroad -no_splash -no_init -threads 1 -exit $(CURDIR)/scripts/analysis/clock_pins.tcl \
 	  > $(ANALYSIS_BUILD)/clock_pins_$(ANALYSIS_MODE)_$(ANALYSIS_CORNER).log
 	grep '^clock_pins:' $(ANALYSIS_BUILD)/clock_pins_$(ANALYSIS_MODE)_$(ANALYSIS_CORNER).log
+
+# Clock insertion delay of a level's layout at the slow and fast corners, each in a session of its own
+INSERTION_LEVEL ?= rru_link
+INSERTION_ODB ?= $(call flow_results,$(INSERTION_LEVEL))/4_cts.odb
+
+.PHONY: clock-insertion
+clock-insertion:
+	for corner in slow fast; do \
+	  $(call flow_orfs,$(INSERTION_LEVEL)) NUM_CORES=1 CORNERS=$$corner INSERTION_ODB=$(INSERTION_ODB) \
+	    RUN_SCRIPT=$(CURDIR)/scripts/analysis/insertion.tcl RUN_LOG_NAME_STEM=insertion_$$corner run > /dev/null || exit 1; \
+	  grep -h '^insertion:' $(FLOW_BUILD)/$(INSERTION_LEVEL)/logs/insertion_$$corner.log; \
+	done
