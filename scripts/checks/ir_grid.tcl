@@ -13,6 +13,18 @@ set_pdnsim_net_voltage -net VSS -voltage 0.0
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Report the die and the macro and partition outlines for the drop maps
+set die [$block getDieArea]
+puts [format "ir_grid: die %.3f %.3f %.3f %.3f" [expr {[$die xMin] / double($dbu)}] \
+  [expr {[$die yMin] / double($dbu)}] [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    puts [format "ir_grid: block %s %.3f %.3f %.3f %.3f" [$inst getName] [expr {[$box xMin] / double($dbu)}] \
+      [expr {[$box yMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+  }
+}
+
 # Count instances whose supply pins lack a net, then connect them in this session only,
 # because the solver would otherwise drop their current without a word.
 set unconnected 0
