@@ -10,7 +10,7 @@ if {$functional} {
 
 # Scan clocks
 # Each level shifts on its own clock, 2 ns after the one before it, so that the tester supply
-# never carries all shift current at once. The chains run from the top through u_link0 to u_link3.
+# never carries all shift current at once. The chains run through u_link0 to u_link3 and end in the top.
 if {$test} {
   create_clock -name scan_clk_top -period 10000 -waveform {0 5000} [get_ports scan_clk_top]
   for {set link 0} {$link < 4} {incr link} {
@@ -86,23 +86,20 @@ if {$functional} {
 }
 
 # Scan ports
-# scan_out leaves u_link3 from lockup latches that open on the falling edge, so it counts from that edge.
+# scan_out leaves the top's lockup latches, which open on the falling edge, so it counts from that edge.
 if {$functional_only} {
   budget_inputs $core 455 $scan_inputs
   budget_outputs [concat $core -clock_fall] 455 $scan_outputs
 }
+# In test each port takes the phase of the level that registers it. scan_in is first taken by u_link0
+# at 2 ns, and scan_out is launched by the top's lockup latches. The tester keeps its 4 ns of the period
+# on each, after the rising edge of scan_clk_l0 and before the falling edge of scan_clk_top.
 if {$test} {
   set scan_top [at_mean_arrival scan_clk_top]
+  set scan_first [at_mean_arrival scan_clk_l0]
   set scan_last [at_mean_arrival scan_clk_l3]
-  budget_inputs $scan_top 4000 $scan_inputs
-  budget_outputs [concat $scan_last -clock_fall] 4000 $scan_outputs
-}
-# The flow also gives the scan inputs the core clock's budget that func and bist
-# give them, so that hold repair on the shift paths keeps their functional setup.
-# Without it the first routed top missed setup by 138 ps on six scan_in paths in func.
-if {$rru_mode eq "flow"} {
-  set_input_delay {*}$core -max 455 -add_delay $scan_inputs
-  set_input_delay {*}$core -min 0 -add_delay $scan_inputs
+  budget_inputs $scan_first 4000 $scan_inputs
+  budget_outputs [concat $scan_top -clock_fall] 4000 $scan_outputs
 }
 
 # Scan hops into the partitions
@@ -111,7 +108,8 @@ if {$rru_mode eq "flow"} {
 # clk to clk, so that they are timed on the staggered scan clocks alone. The scan shift
 # simulation checks on the partition's netlist that each scan_in pin drives one SI pin and
 # nothing else, and passes every chain through these pins. Chains that start on a ring flip-flop are captured on
-# ring_clk in the partition's views, and keep the one-period bound of the other crossings.
+# ring_clk in the partition's views, and keep the one-period bound of the other crossings. u_link0 takes
+# the scan_in ports directly, so their paths on clk are cut here too, and in test the scan clocks time them.
 if {$functional} {
   set_false_path -from [get_clocks clk] -through [get_pins u_link*/scan_in*] -to [get_clocks clk]
 }

@@ -62,7 +62,7 @@ reason = "scan flip-flops, chains and lockup latches are added in the layout, an
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "each chain of the top ends in a DLLx1 lockup latch that holds its bit across the half period before the scan clock of u_link0"
+reason = "each chain of the top ends in a DLLx1 lockup latch ahead of scan_out, open while the top's scan clock is low, so that scan_out holds each bit across that clock's rising edge for the tester's strobe"
 
 # Crossings
 [[crossing]]
@@ -80,10 +80,17 @@ reason = "each partition takes the raw resets into its own rru_reset_sync, whose
 
 [[crossing]]
 scheme = "other"
-from = ["scan_lockup_*", "u_link*.scan_out*"]
+from = ["scan_in*", "u_link*.scan_out*"]
 to = ["u_link*.scan_in*"]
 modes = ["func", "bist"]
 reason = "scan hops into a partition chain whose first flip-flop is on the ring clock: in func and bist scan_en is low, so that flip-flop takes its functional input and the hop carries no data; the partition's scan simulation checks that each scan_in pin reaches one SI pin and nothing else"
+
+[[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["scan_lockup_*"]
+modes = ["func", "bist"]
+reason = "a top chain that ends on a ring flip-flop feeds its lockup latch, which drives only scan_out; in func and bist scan_out carries no data"
 
 [[crossing]]
 scheme = "reset"

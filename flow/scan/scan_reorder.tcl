@@ -53,16 +53,35 @@ proc reorder_next { net depth } {
   return ""
 }
 
-# Walk a chain from its scan input port and return its segments between lockup latches
-proc reorder_walk { port final_lockup } {
+# Find the net that enters the level's own segment of a chain: the scan input port, or the
+# scan output of the last hardened block that the chain runs through ahead of the segment
+proc reorder_entry { chain } {
   set block [ord::get_db_block]
-  set net [[$block findBTerm $port] getNet]
+  set before [expr { [dict exists $chain before] ? [dict get $chain before] : {} }]
+  if { [llength $before] == 0 } {
+    set start [dict get $chain scan_in]
+    set bterm [$block findBTerm $start]
+    set net [expr { $bterm eq "NULL" ? "NULL" : [$bterm getNet] }]
+  } else {
+    set start "[lindex $before end]/[dict get $chain scan_out]"
+    set inst [$block findInst [lindex $before end]]
+    set iterm [expr { $inst eq "NULL" ? "NULL" : [$inst findITerm [dict get $chain scan_out]] }]
+    set net [expr { $iterm eq "NULL" ? "NULL" : [$iterm getNet] }]
+  }
+  if { $net eq "NULL" } {
+    utl::error FLW 954 "scan_reorder: $start is missing or not connected"
+  }
+  return [list $start $net]
+}
+
+# Walk a chain from its entry net and return its segments between lockup latches
+proc reorder_walk { start net final_lockup } {
   set segments {}
   set segment {}
   while { 1 } {
     set found [reorder_next $net 4]
     if { $found eq "" } {
-      utl::error FLW 953 "scan_reorder: chain from $port breaks after [llength $segment] flops"
+      utl::error FLW 953 "scan_reorder: chain from $start breaks after [llength $segment] flops"
     }
     set inst [lindex $found 1]
     if { [string match scan_lockup_* [$inst getName]] } {
@@ -87,7 +106,7 @@ set moved_hops 0
 set new_orders [dict create]
 foreach chain [dict get $description chains] {
   set index [dict get $chain index]
-  set segments [reorder_walk [dict get $chain scan_in] [dict get $chain lockup]]
+  set segments [reorder_walk {*}[reorder_entry $chain] [dict get $chain lockup]]
   set walked [concat {*}$segments]
   if { [llength $walked] != [dict get $chain length] } {
     utl::error FLW 951 "scan_reorder: chain $index walks through [llength $walked] flops, not [dict get $chain length]"

@@ -558,6 +558,12 @@ for { set k 0 } { $k < $chain_count } { incr k } {
     set exit_net [odb::dbNet_create $block "scan_out_net_$k"]
     $exit_bterm connect $exit_net
     set previous_net [scan_net_of $tail_iterm "scan_from_[[$tail_iterm getInst] getName]_$k"]
+
+    # Rename the block's output net when it still carries the port's name,
+    # since the netlist writer would otherwise drive the port from it too
+    if { [$block findBTerm [$previous_net getName]] != "NULL" } {
+      $previous_net rename "scan_from_[[$tail_iterm getInst] getName]_$k"
+    }
     set found 0
   } else {
     # Find the chain's exit: a block's scan input fed by this port, or the scan output port

@@ -4,6 +4,7 @@
 import argparse
 import gzip
 import json
+import math
 import os
 import random
 import re
@@ -14,6 +15,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
 PERIOD_NS = 10
+HALF_NS = PERIOD_NS / 2
 CHAINS = 16
 
 # Clocks of each level in shift, with their rising edge within the period
@@ -29,7 +31,8 @@ LEVELS = {
         "block_clocks": {"u_link0": "scan_clk_l0", "u_link1": "scan_clk_l1", "u_link2": "scan_clk_l2", "u_link3": "scan_clk_l3"},
     },
 }
-FIRST_CLOCK = {"link": "clk", "top": "scan_clk_top"}
+OWN_CLOCK = {"link": "clk", "top": "scan_clk_top"}
+TOP_ORDER = ["u_link0", "u_link1", "u_link2", "u_link3"]
 HELD_HIGH = ("test_mode", "scan_en", "rst_n", "ring_rst_n")
 MACRO_MODELS = {
     "fakeregfile_128x64": [ROOT / "tb/models/rru_fault_pkg.sv", ROOT / "tb/models/fakeregfile_128x64.sv"],
@@ -82,11 +85,13 @@ def read_modules(paths):
                 for port in names.split(","):
                     ports.append((direction, port.strip(), width))
             instances = []
+            raw = {}
             for cell, instance, pins in INSTANCE.findall(body):
                 if cell in ("module", "assign", "input", "output", "inout", "wire"):
                     continue
                 instances.append((cell, plain_name(instance), pins.strip()))
-            modules[name] = {"ports": ports, "instances": instances, "body": body}
+                raw[plain_name(instance)] = instance
+            modules[name] = {"ports": ports, "instances": instances, "body": body, "raw": raw}
     return modules
 
 
@@ -178,7 +183,7 @@ def run(command, log, cwd=None):
         raise SystemExit(f"error: {' '.join(str(part) for part in command[:2])} failed, see {log}")
 
 
-def write_testbench(path, setup, ports, cycles, seed, last_phase):
+def write_testbench(path, setup, ports, cycles, seed, first_phase, last_phase, probes, probe_phase):
     lines = ["`timescale 1ns/1ps", "module scan_tb;"]
     connections = []
     for direction, name, width in ports:
@@ -188,6 +193,8 @@ def write_testbench(path, setup, ports, cycles, seed, last_phase):
         connections.append(f".{name}({name})")
     lines.append(f"  logic [{CHAINS - 1}:0] pattern [0:{cycles}];")
     lines.append(f"  logic [{CHAINS - 1}:0] seen [0:{cycles}];")
+    if probes:
+        lines.append(f"  logic [{len(probes) - 1}:0] probed [0:{cycles}];")
     lines.append("  integer dump, unused;")
     lines.append("")
     lines.append(f"  {setup['module']} dut ({', '.join(connections)});")
@@ -212,18 +219,18 @@ def write_testbench(path, setup, ports, cycles, seed, last_phase):
         lines.append(f"    forever begin {clock} = 1'b1; #{PERIOD_NS // 2}; {clock} = 1'b0; #{PERIOD_NS // 2}; end")
         lines.append("  end")
     lines.append("")
-    lines.append("  // drive each bit before the first clock's edge")
+    lines.append("  // drive each bit just after the first segment's edge, for its next edge")
     lines.append("  initial begin")
-    lines.append(f"    #({PERIOD_NS} - 1);")
+    lines.append(f"    #({first_phase} + 1);")
     lines.append(f"    for (int drive = 1; drive <= {cycles}; drive++) begin")
     lines.append("      scan_in = pattern[drive];")
     lines.append(f"      #{PERIOD_NS};")
     lines.append("    end")
     lines.append("  end")
     lines.append("")
-    lines.append("  // strobe the outputs before the last segment's edge")
+    lines.append("  // strobe the outputs just before the last segment's lockup latches open")
     lines.append("  initial begin")
-    lines.append(f"    #({PERIOD_NS} + {last_phase} - 1);")
+    lines.append(f"    #({PERIOD_NS} + {last_phase} + {HALF_NS} - 0.5);")
     lines.append(f"    for (int strobe = 1; strobe <= {cycles}; strobe++) begin")
     lines.append("      seen[strobe] = scan_out;")
     lines.append(f"      #{PERIOD_NS};")
@@ -232,8 +239,23 @@ def write_testbench(path, setup, ports, cycles, seed, last_phase):
     lines.append(f"    for (int row = 1; row <= {cycles}; row++)")
     lines.append('      $fdisplay(dump, "%0d %h %h", row, pattern[row], seen[row]);')
     lines.append("    $fclose(dump);")
+    lines.append(f"    #{PERIOD_NS};")
     lines.append("    $finish;")
     lines.append("  end")
+    if probes:
+        lines.append("")
+        lines.append("  // sample the flops on either side of each hop between tester cycles")
+        lines.append("  initial begin")
+        lines.append(f"    #({PERIOD_NS} + {probe_phase});")
+        lines.append(f"    for (int sample = 1; sample <= {cycles}; sample++) begin")
+        lines.append(f"      probed[sample] = {{{', '.join(probes)}}};")
+        lines.append(f"      #{PERIOD_NS};")
+        lines.append("    end")
+        lines.append('    dump = $fopen("probes.txt", "w");')
+        lines.append(f"    for (int row = 1; row <= {cycles}; row++)")
+        lines.append('      $fdisplay(dump, "%0d %b", row, probed[row]);')
+        lines.append("    $fclose(dump);")
+        lines.append("  end")
     lines.append("endmodule")
     path.write_text("\n".join(lines) + "\n")
 
@@ -248,6 +270,32 @@ def best_delay(sent, seen, cycles):
             if hits == len(compared) and hits > best[0]:
                 best = (hits, delay, inverted)
     return best[1], best[2]
+
+
+def next_edge(after, phase):
+    """Return the first time later than after at which an edge of this phase comes."""
+    time = phase + PERIOD_NS * math.floor((after - phase) / PERIOD_NS)
+    while time <= after:
+        time += PERIOD_NS
+    return time
+
+
+def chain_timeline(segments):
+    """Follow one bit through a chain's segments, each a run of flops on one clock phase that
+    ends in a lockup latch open while that clock is low. Return the times at which each segment's
+    first and last flop take the bit and the time at which the chain's last latch passes it on."""
+    marks = []
+    time = None
+    for _, count, phase in segments:
+        first = PERIOD_NS + phase if time is None else next_edge(time, phase)
+        last = first + PERIOD_NS * (count - 1)
+        time = next_edge(last, phase + HALF_NS)
+        marks.append((first, last))
+    return marks, time
+
+
+def cycle_of(time, boundary):
+    return math.floor((time - boundary) / PERIOD_NS)
 
 
 def main():
@@ -345,23 +393,92 @@ def main():
             f"read by an assign: {assigned[0]}"
         results.check("rru_link scan inputs", not wrong and not assigned, detail)
 
-    # Work out each chain's whole length and its last clock
-    chains = []
-    last_phase = 0
-    link_lengths = {}
-    if "rru_link" in descriptions:
-        link_lengths = {entry["index"]: entry["length"] for entry in descriptions["rru_link"]["chains"]}
-    for chain in sorted(descriptions[setup["module"]]["chains"], key=lambda entry: entry["index"]):
-        length = chain["length"]
-        for block in chain["then"]:
-            length += link_lengths[chain["index"]]
-            last_phase = max(last_phase, setup["clocks"][setup["block_clocks"][block]])
-        chains.append((chain["index"], length))
+    # Check the order: u_link0 to u_link3 ahead of the top's own segment, which ends at scan_out
+    own_chains = sorted(descriptions[setup["module"]]["chains"], key=lambda entry: entry["index"])
     if args.level == "top":
-        blocks = [chain["then"] for chain in descriptions["rru_top"]["chains"]]
-        results.check("rru_top chain order", all(entry == ["u_link0", "u_link1", "u_link2", "u_link3"] for entry in blocks),
-                      "every chain runs through u_link0 to u_link3")
-    longest = max(length for _, length in chains)
+        wrong = [chain for chain in own_chains
+                 if chain.get("before") != TOP_ORDER or chain.get("then") != []
+                 or chain.get("exit") != f"scan_out[{chain['index']}]" or chain.get("scan_out") != chain.get("exit")]
+        detail = f"every chain runs from scan_in through {', '.join(TOP_ORDER)} and the top's own segment to scan_out"
+        if wrong:
+            first = wrong[0]
+            detail = (f"{len(wrong)} chains in another order, first chain {first['index']}: before {first.get('before')}, "
+                      f"exit {first.get('exit')}, then {first.get('then')}")
+        results.check("rru_top chain order", not wrong, detail)
+
+    # Lay out each chain's segments in the order of the description, with their clock phases
+    clocks = setup["clocks"]
+    link_chains = {}
+    if "rru_link" in descriptions:
+        link_chains = {entry["index"]: entry for entry in descriptions["rru_link"]["chains"]}
+    plans = []
+    for chain in own_chains:
+        segments = []
+        for block in chain.get("before", []) + [None] + chain.get("then", []):
+            if block is None:
+                segments.append((setup["module"], chain, clocks[OWN_CLOCK[args.level]]))
+            elif block in setup["block_clocks"] and chain["index"] in link_chains:
+                segments.append((block, link_chains[chain["index"]], clocks[setup["block_clocks"][block]]))
+            else:
+                raise SystemExit(f"error: chain {chain['index']} runs through {block}, which has no clock or chain here")
+        plans.append((chain["index"], segments))
+    first_phases = {segments[0][2] for _, segments in plans}
+    last_phases = {segments[-1][2] for _, segments in plans}
+    if len(first_phases) != 1 or len(last_phases) != 1:
+        raise SystemExit("error: the chains do not all start and end on the same scan clocks")
+    first_phase = first_phases.pop()
+    last_phase = last_phases.pop()
+
+    # Work out the shift cycles from scan_in to scan_out. The testbench strobes just before the
+    # last latch opens, and the tester at that latch's clock falling edge, where the output
+    # budget puts it. Tester cycles start just after the top's edge when the top is pulsed last,
+    # and just before it when the top is pulsed first.
+    strobe_offset = last_phase + HALF_NS - 0.5
+    orders = {}
+    if args.level == "top":
+        orders = {"top last": clocks["scan_clk_top"] + 1, "top first": clocks["scan_clk_top"] - 1}
+
+    def row_of(time):
+        return math.floor((time - strobe_offset) / PERIOD_NS) + 1
+
+    # Sample the flops at each hop half a nanosecond into every tester cycle with the top last
+    probe_phase = orders["top last"] + 0.5 if orders else None
+
+    def probe(block, flop):
+        module = modules[setup["module"] if block == setup["module"] else "rru_link"]
+        raw = module["raw"].get(plain_name(flop))
+        if raw is None:
+            raise SystemExit(f"error: flop {flop} of the chain description is not in the netlist of {block}")
+        raw = raw + " " if raw.startswith("\\") else raw
+        return f"dut.{raw}.QN" if block == setup["module"] else f"dut.{block}.{raw}.QN"
+
+    chains = []
+    hops = []
+    probes = []
+    for k, segments in plans:
+        marks, exit_time = chain_timeline([(block, entry["length"], phase) for block, entry, phase in segments])
+        flops = sum(entry["length"] for _, entry, _ in segments)
+        tester_strobe = next_edge(exit_time, last_phase + HALF_NS)
+        seen_by_tester = {name: cycle_of(tester_strobe, boundary) - cycle_of(marks[0][0], boundary)
+                          for name, boundary in orders.items()}
+        chains.append((k, flops, row_of(exit_time) - 1, seen_by_tester))
+        for (source, source_entry, _), (target, target_entry, _), source_mark, target_mark in zip(
+                segments, segments[1:], marks, marks[1:]):
+            lags = {name: cycle_of(target_mark[0], boundary) - cycle_of(source_mark[1], boundary)
+                    for name, boundary in orders.items()}
+            hops.append((f"{source} -> {target}", k, lags, len(probes)))
+            probes += [probe(source, source_entry["flops"][-1]), probe(target, target_entry["flops"][0])]
+    for name in orders:
+        lengths = sorted({seen[name] - flops for _, flops, _, seen in chains})
+        print(f"scan_sim: with the {name}, the tester sees each chain {' or '.join(map(str, lengths))} "
+              f"longer than its flop count", flush=True)
+    if orders:
+        differing = [str(k) for k, _, length, seen in chains if any(value != length for value in seen.values())]
+        detail = "the simulation counts the shift cycles that the tester sees in either order"
+        if differing:
+            detail = f"the simulation counts other shift cycles than the tester in chains {', '.join(differing)}"
+        results.check("tester view", not differing, detail)
+    longest = max(delay for _, _, delay, _ in chains)
     cycles = longest + args.margin
 
     # Build the simulation
@@ -382,30 +499,37 @@ def main():
     print(f"scan_sim: {sum(used.values())} cells of {len(used)} kinds, writing models", flush=True)
     models = write_cell_models(used, out_dir, connected)
     bench = out_dir / "scan_tb.sv"
-    write_testbench(bench, setup, modules[setup["module"]]["ports"], cycles, args.seed, last_phase)
+    write_testbench(bench, setup, modules[setup["module"]]["ports"], cycles, args.seed, first_phase, last_phase,
+                    probes, probe_phase)
+    # Build without assertions, because the macro model's checks of the read order fire on the
+    # random data that shift puts on the macros' inputs
     print(f"scan_sim: building with Verilator ({args.jobs} jobs)", flush=True)
-    run(["verilator", "--binary", "--timing", "-O1", "--x-initial", "unique", "--x-assign", "unique",
+    run(["verilator", "--binary", "--timing", "--no-assert", "-O1", "--x-initial", "unique", "--x-assign", "unique",
          "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN", "-Wno-TIMESCALEMOD",
          "--timescale", "1ns/1ps", "--top-module", "scan_tb", "-j", str(args.jobs),
          "-Mdir", str(out_dir / "obj"), str(bench), str(models), *extra_sources, *netlists],
         out_dir / "build.log")
-    print(f"scan_sim: shifting {cycles} cycles through {CHAINS} chains of up to {longest} flops", flush=True)
+    print(f"scan_sim: shifting {cycles} cycles through {CHAINS} chains of up to {longest} cycles", flush=True)
     run([str(out_dir / "obj" / "Vscan_tb"), f"+verilator+seed+{args.seed}", "+verilator+rand+reset+2"],
         out_dir / "run.log", cwd=out_dir)
 
-    # Check every chain's output against its input, delayed by its length
+    # Check every chain's output against its input, delayed by its shift cycles
     sent = {k: [False] * (cycles + 1) for k in range(CHAINS)}
     seen = {k: [False] * (cycles + 1) for k in range(CHAINS)}
-    rows = (out_dir / "shift.txt").read_text().split("\n")
-    for row in filter(None, rows):
-        cycle, pattern, output = row.split()
+    rows = [row.split() for row in (out_dir / "shift.txt").read_text().split("\n") if row]
+    if len(rows) != cycles:
+        raise SystemExit(f"error: shift.txt holds {len(rows)} rows, not {cycles}")
+    for cycle, pattern, output in rows:
         for k in range(CHAINS):
             sent[k][int(cycle)] = bool(int(pattern, 16) >> k & 1)
             seen[k][int(cycle)] = bool(int(output, 16) >> k & 1)
-    for k, length in chains:
-        inverted = length % 2 == 1
+    for k, flops, length, seen_by_tester in chains:
+        inverted = flops % 2 == 1
         ok = all(seen[k][n] == (sent[k][n - length] ^ inverted) for n in range(length + 1, cycles + 1))
-        detail = f"{length} flops{', inverting' if inverted else ''}, {cycles - length} bits compared"
+        detail = f"{flops} flops{', inverting' if inverted else ''}, {length} shift cycles"
+        if seen_by_tester:
+            detail += f" ({', '.join(f'{cycles_seen} with the {name}' for name, cycles_seen in seen_by_tester.items())})"
+        detail += f", {cycles - length} bits compared"
         if not ok:
             delay, seen_inverted = best_delay(sent[k], seen[k], cycles)
             if delay is None:
@@ -413,6 +537,26 @@ def main():
             else:
                 detail += f", output is the input delayed by {delay}{' and inverted' if seen_inverted else ''}"
         results.check(f"chain {k}", ok, detail)
+
+    # Check that each hop between segments moves a bit by the expected number of places in a
+    # tester cycle with the top last, by comparing the flops on either side of it
+    probed = [row.split() for row in (out_dir / "probes.txt").read_text().split("\n") if row] if probes else []
+    if probes and (len(probed) != cycles or any(len(bits) != len(probes) for _, bits in probed)):
+        raise SystemExit(f"error: probes.txt does not hold {cycles} rows of {len(probes)} bits")
+    values = [[bits[index] == "1" for _, bits in probed] for index in range(len(probes))]
+    for label in dict.fromkeys(hop[0] for hop in hops):
+        group = [hop for hop in hops if hop[0] == label]
+        wrong = []
+        for _, k, lags, index in group:
+            lag = lags["top last"]
+            source, target = values[index], values[index + 1]
+            if not all(target[n] != source[n - lag] for n in range(lag + 1, cycles)):
+                wrong.append(k)
+        detail = f"{len(group)} chains, places moved in a cycle: " + ", ".join(
+            f"{' or '.join(map(str, sorted({hop[2][name] for hop in group})))} with the {name}" for name in orders)
+        if wrong:
+            detail += f", wrong in chains {', '.join(map(str, wrong))}"
+        results.check(f"hop {label}", not wrong, detail)
 
     print(f"{results.passed} passed, {results.failed} failed")
     return 1 if results.failed else 0
