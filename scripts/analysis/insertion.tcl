@@ -4,7 +4,8 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(INSERTION_ODB)
-set ::env(RRU_MODE) func
+# Views mode drives no port, so the arrivals start at an ideal edge on the clock pin
+set ::env(RRU_MODE) views
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
