@@ -73,4 +73,5 @@ signoff:
 	$(MAKE) --no-print-directory top-eco || status=1; \
 	$(SIGNOFF) run signoff/rru_top.toml -j 8 || status=1; \
 	$(MAKE) --no-print-directory scan-sim-top project-checks || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status

@@ -21,6 +21,7 @@ LINK_VIEWS = $(FLOW_BUILD)/rru_link/views
 
 include $(FLOW_ROOT)/flow/route.mk
 include $(FLOW_ROOT)/flow/eco.mk
+include $(FLOW_ROOT)/flow/handoff.mk
 
 flow_results = $(FLOW_BUILD)/$(1)/results
 flow_sdc_of = $(if $(filter rru_link,$(1)),$(LINK_SDC),$(TOP_SDC))
