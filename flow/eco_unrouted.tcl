@@ -1,4 +1,4 @@
-# Unrouted nets after the ECO's detailed route
+# Unrouted nets and router violations of the ECO
 
 # A clock buffer that the port register moves insert and take out again can
 # leave the net ahead of the register with no global route guides, so the
@@ -105,4 +105,24 @@ proc eco_route_unrouted { block route_args } {
     puts "eco: net [$net getName] guided over [$box xMin] [$box yMin] [$box xMax] [$box yMax] on M1 and M2"
   }
   detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt -verbose 1 {*}$route_args
+}
+
+# Signal nets of the router's last violations, read from its report
+proc eco_violation_nets { report } {
+  if { ![file exists $report] } {
+    utl::error FLW 964 "eco: the detailed route's violation report $report is missing"
+  }
+  set nets {}
+  set stream [open $report]
+  while { [gets $stream line] >= 0 } {
+    if { [regexp {^\s*srcs:\s*(.*)$} $line -> sources] } {
+      foreach source $sources {
+        if { [regexp {^net:(.+)$} $source -> net] && $net ni {VDD VSS} } {
+          lappend nets $net
+        }
+      }
+    }
+  }
+  close $stream
+  return [lsort -unique $nets]
 }
