@@ -88,14 +88,17 @@ proc balance_report { label groups medians } {
   }
 }
 
-# Insert one delay buffer ahead of a group's root pin and return the new root
-proc balance_insert { root index } {
-  lassign [[sta::sta_to_db_pin $root] getAvgXY] found x y
+# Insert one delay buffer ahead of a group's root pin, at the pin or at the
+# given location in um, and return the new root
+proc balance_insert { root index { location {} } } {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  if { $location eq {} } {
+    lassign [[sta::sta_to_db_pin $root] getAvgXY] found x y
+    set location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]]
+  }
   set name clock_balance_$index
   insert_buffer -buffer_cell $::balance_cell -load_pins [list $root] \
-    -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
-    -buffer_name $name -net_name ${name}_net
+    -location $location -buffer_name $name -net_name ${name}_net
 
   # Take the new buffer from the root's driver, since the tool may rename it
   set driver [[[sta::sta_to_db_pin $root] getNet] getFirstOutput]
@@ -126,6 +129,48 @@ proc balance_roots {} {
 
 set roots [balance_roots]
 set inserted 0
+
+# Buffer each partition's clock route at an even pitch, from its clock
+# multiplexer down the row to its clk pin. A route left to the wire repair
+# had its last 130 um of wire on one buffer, 61 ps at FF, and wire delay
+# does not shrink from SS to FF as the register tree's buffer delay does,
+# so the partitions' flip-flops came late at FF against the top's.
+set route_pitch [expr { [info exists ::env(BALANCE_ROUTE_PITCH)] ? $::env(BALANCE_ROUTE_PITCH) : 40.0 }]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+dict for {name root} $roots {
+  if { ![string match partition* $name] } {
+    continue
+  }
+  set net [[sta::sta_to_db_pin $root] getNet]
+  set driver [$net getFirstOutput]
+  if { $driver eq "NULL" || [llength [$net getITerms]] != 2 } {
+    utl::error FLW 944 "clock_balance: [$net getName] to $name has no single driver and load"
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  lassign [[sta::sta_to_db_pin $root] getAvgXY] found pin_x pin_y
+  set rise [expr { abs($driver_y - $pin_y) / double($dbu) }]
+  set run [expr { abs($driver_x - $pin_x) / double($dbu) }]
+  set length [expr { $rise + $run }]
+  set count [expr { int(floor($length / $route_pitch)) }]
+  for { set k 1 } { $k <= $count } { incr k } {
+    # Walk from the pin up to the row of the driver, then along the row
+    set along [expr { $k * $length / ($count + 1) }]
+    if { $along <= $rise } {
+      set x [expr { $pin_x / double($dbu) }]
+      set y [expr { ($pin_y + ($driver_y > $pin_y ? 1 : -1) * $along * $dbu) / double($dbu) }]
+    } else {
+      set x [expr { ($pin_x + ($driver_x > $pin_x ? 1 : -1) * ($along - $rise) * $dbu) / double($dbu) }]
+      set y [expr { $driver_y / double($dbu) }]
+    }
+    set root [balance_insert $root $inserted [list $x $y]]
+    incr inserted
+  }
+  dict set roots $name $root
+  puts [format "clock_balance: %-18s route %6.1f um from [[$driver getInst] getName], %d buffers" $name $length $count]
+}
+if { $inserted > 0 } {
+  estimate_parasitics -placement
+}
 
 # Balance the functional groups with the test clocks switched off
 set_case_analysis 0 [get_ports test_mode]

@@ -24,6 +24,11 @@ set description [json::json2dict $json_text]
 set_case_analysis 1 [get_ports [dict get $description test_mode]]
 set_case_analysis 0 [get_ports [dict get $description scan_enable]]
 
+# Buffers passed between two chain members. The hop from u_link3 into the
+# top's region runs some 250 um, and the wire repair puts six or more
+# repeaters on it.
+set ::reorder_depth 16
+
 # Find the pin that continues a chain from a net: a scan flop's SI, a lockup
 # latch's D, or a buffer on the way to one of them. Return it with the flop or
 # latch that it leads to.
@@ -79,7 +84,7 @@ proc reorder_walk { start net final_lockup } {
   set segments {}
   set segment {}
   while { 1 } {
-    set found [reorder_next $net 4]
+    set found [reorder_next $net $::reorder_depth]
     if { $found eq "" } {
       utl::error FLW 953 "scan_reorder: chain from $start breaks after [llength $segment] flops"
     }
@@ -129,7 +134,7 @@ foreach chain [dict get $description chains] {
 
     # Find the segment's entry net and the pin after its last flop
     set entry_net [[[lindex $segment 0] findITerm SI] getNet]
-    set exit_sink [lindex [reorder_next [[[lindex $segment end] findITerm QN] getNet] 4] 0]
+    set exit_sink [lindex [reorder_next [[[lindex $segment end] findITerm QN] getNet] $::reorder_depth] 0]
 
     # Reconnect the scan inputs in the new order
     foreach inst $segment {
