@@ -114,6 +114,16 @@ if {$functional} {
   set_false_path -from [get_clocks clk] -through [get_pins u_link*/scan_in*] -to [get_clocks clk]
 }
 
+# Scan hop out of the last partition
+# u_link3's scan_out pins reach only the SI pins of the top's first chain flip-flops, which the
+# scan shift simulation checks on the top's netlist, so on the core clock these hops carry no data
+# either. The partition launches them from lockup latches at the falling edge, and the flow's
+# constraints, with scan_en free, would otherwise give the 250 um hop into the top's region half
+# a core period. In test the scan clocks time them.
+if {$functional} {
+  set_false_path -from [get_clocks clk] -through [get_pins u_link*/scan_out*] -to [get_clocks clk]
+}
+
 # Tester pins in shift and capture
 # Each port is timed on the scan clock of the level that registers it: the top's own for the
 # fabric port and the ring input, the partition's for its link and client ports, and u_link3's

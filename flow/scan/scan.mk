@@ -6,10 +6,8 @@ SCAN_FLOW := $(SCAN_ROOT)/build/flow
 SCAN_JOBS ?= 3
 SCAN_SEED ?= 1
 
-# Simulate the repaired final database where there is one (the last repair round first), else the
-# final or the placed one
-scan_odb_of = $(firstword $(wildcard $(SCAN_FLOW)/$(1)/eco3/results/6_final.odb $(SCAN_FLOW)/$(1)/eco2/results/6_final.odb \
-  $(SCAN_FLOW)/$(1)/eco/results/6_final.odb \
+# Simulate the repaired final database where there is one, else the final or the placed one
+scan_odb_of = $(firstword $(wildcard $(SCAN_FLOW)/$(1)/eco/results/6_final.odb \
   $(SCAN_FLOW)/$(1)/results/6_final.odb) \
   $(SCAN_FLOW)/$(1)/results/3_place.odb)
 SCAN_LINK_ODB ?= $(call scan_odb_of,rru_link)

@@ -393,6 +393,35 @@ def main():
             f"read by an assign: {assigned[0]}"
         results.check("rru_link scan inputs", not wrong and not assigned, detail)
 
+    # Check that each scan output of the last partition reaches one SI pin of the top and nothing
+    # else, through buffers only, which the top's constraints rely on to cut these hops from the core clock
+    if args.level == "top":
+        module = modules[setup["module"]]
+        loads = {}
+        pins_of = {instance: pins for _, instance, pins in module["instances"]}
+        for cell, instance, pins in module["instances"]:
+            for pin, net in PIN.findall(pins):
+                if pin not in ("Y", "Q", "QN") and not (cell == "rru_link" and pin == "scan_out"):
+                    loads.setdefault(net.strip(), []).append((cell, instance, pin))
+        last = TOP_ORDER[-1]
+        match = re.search(r"\.scan_out\s*\(\s*\{([^{}]*)\}\s*\)", pins_of.get(last, ""))
+        nets = [net.strip() for net in match.group(1).split(",")][::-1] if match else []
+        wrong = {}
+        for index, net in enumerate(nets):
+            while True:
+                found = loads.get(net, [])
+                if len(found) == 1 and BUFFER_CELL.match(found[0][0]) and found[0][2] == "A":
+                    outputs = [out for pin, out in PIN.findall(pins_of[found[0][1]]) if pin == "Y"]
+                    net = outputs[0].strip() if outputs else ""
+                    continue
+                break
+            if len(found) != 1 or found[0][2] != "SI":
+                wrong[index] = [f"{instance}/{pin}" for _, instance, pin in found] or ["nothing"]
+        detail = f"each of {len(nets)} reaches one SI pin" if len(nets) == CHAINS and not wrong else \
+            f"{len(nets)} scan outputs of {last} found" if len(nets) != CHAINS else \
+            f"{len(wrong)} wrong, first {last}/scan_out[{min(wrong)}] -> {wrong[min(wrong)]}"
+        results.check(f"{last} scan outputs", len(nets) == CHAINS and not wrong, detail)
+
     # Check the order: u_link0 to u_link3 ahead of the top's own segment, which ends at scan_out
     own_chains = sorted(descriptions[setup["module"]]["chains"], key=lambda entry: entry["index"])
     if args.level == "top":
