@@ -72,7 +72,8 @@ dict for {section iterms} $groups {
     set delay [odb::dbInst_create $block $delay_master clock_north_delay_${section}_$stage]
     $delay setLocation $x $root_y
     $delay setPlacementStatus PLACED
-    set delay_net [odb::dbNet_create $block clock_north_delay_${section}_$stage]
+    # Name the net apart from its buffer, since a simulator refuses a netlist that uses one name for both
+    set delay_net [odb::dbNet_create $block clock_north_delay_${section}_${stage}_net]
     $delay_net setSigType CLOCK
     [$delay findITerm A] connect $feed
     [$delay findITerm Y] connect $delay_net
