@@ -13,9 +13,10 @@ ir_drop_pct = 0.5
 top_layer = "M6"
 top_supply_layer = "M6"
 
+# The SRAMs count at their own view's power. The command can only add a fixed
+# figure to that view, never replace it with 1.8 mW a macro.
 [power]
 corner = "SS"
-macro_mw.fakeregfile_128x64 = 1.8
 
 # core clock, 1.1 GHz
 [[timing.clock]]
@@ -46,3 +47,9 @@ uncertainty_ns = [0.008, 0.027]
 [[goal]]
 figure = "bench_link_gbps"
 min = 140.0
+
+# 2:1 outline at which the final layout's cells, taps and macros fill 52% of the
+# core (7,077 um2 over a 166.1 x 82.0 um core, 1.08 um margins)
+[[goal]]
+figure = "die_area_um2"
+max = 14150.0

@@ -13,9 +13,10 @@ ir_drop_pct = 1.9
 top_layer = "M7"
 top_supply_layer = "M9"
 
+# The SRAMs count at their own view's power. The command can only add a fixed
+# figure to that view, never replace it with 1.8 mW a macro.
 [power]
 corner = "SS"
-macro_mw.fakeregfile_128x64 = 1.8
 
 # core clock, 1.1 GHz
 [[timing.clock]]
@@ -93,3 +94,9 @@ load_ff = 6.0
 [[goal]]
 figure = "bench_link_gbps"
 min = 140.0
+
+# four partitions at their 52% outline (168.2 x 84.1 um), with the top's region,
+# channels of at most 10 um and the port rows: 768.8 x 98.7 um
+[[goal]]
+figure = "die_area_um2"
+max = 75900.0
