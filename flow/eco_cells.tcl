@@ -385,6 +385,14 @@ if { [llength $eco_cells] > 0 || [llength $eco_nets] > 0 } {
       utl::error FLW 961 "eco: the design has unrouted nets after the ECO's detailed route"
     }
   }
+
+  # Stop on any violation that the router leaves
+  set report [open $::env(REPORTS_DIR)/6_eco_route_drc.rpt]
+  set violations [regexp -all -line {^violation type:} [read $report]]
+  close $report
+  if { $violations > 0 } {
+    utl::error FLW 966 "eco: the detailed route left $violations violations ($::env(REPORTS_DIR)/6_eco_route_drc.rpt)"
+  }
 } else {
   puts "eco: no cell ECO needed"
 }

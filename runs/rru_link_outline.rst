@@ -1,0 +1,111 @@
+Partition at the die goal
+=========================
+
+The partition was built again from its synthesis at the outline of the
+locked die goal: 303 rows of 0.27 um with 1.08 um margins, a 167.94 x
+83.97 um die (14,102 um2 against 14,150 um2), with its clock pin at the middle
+of the north edge and the RTL of this session (the Gray counter without its
+binary copy). Every stage ran in the main build with ``make link-abstract``
+on 8 threads, from commits 0bc3f1f to af4e800 (the flow's partition stages
+did not change between them, and the stages after placement were taken from
+their stamps when placement, run again for a change to the stitch script
+that only the top's path uses, gave the same database).
+
+Results by stage
+----------------
+
+.. code-block:: text
+
+   rru_link at 3_place    slow setup wns  72.7 ps  fast hold wns -11.2 ps  utilization 49.2%
+   rru_link at 4_cts      slow setup wns  41.3 ps  fast hold wns   5.8 ps  1709 hold buffers
+   rru_link at 5_1_grt    slow setup wns  20.6 ps  fast hold wns   6.0 ps  1929 hold buffers
+   [INFO DRT-0199]   Number of violations = 3.   (stubborn tiles; 0 in the final report)
+   rru_link at 6_final    slow setup wns   9.0 ps  fast hold wns   0.4 ps
+
+Global route ran its extra iterations and ended with no overflow, so the
+density of 52% left the macro channel and the buses through the eight
+macros routable. The floorplan check holds the final layout's utilization
+to 51% to 53% (``--final``): this layout reads 51.8% (4,776 um2 of cells).
+The same check on the clean clone's final layout of c78c615, at the old
+outline, fails as it must:
+
+.. code-block:: text
+
+   FAIL  rru_link: utilization 48.0% (cells 4825 um2) within 51.0% to 53.0%
+
+Clock insertion
+---------------
+
+``make clock-insertion`` reads the mean arrival at the partition's 6,098
+register clock pins from an ideal edge on its clock pin, each corner in a
+session of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - SS mean
+     - FF mean
+     - FF / SS
+   * - clean clone of c78c615, west pin, final with extraction
+     - 263.3 ps
+     - 161.0 ps
+     - 0.61
+   * - this build, north pin, after the tree (placement estimate)
+     - 273.0 ps
+     - 172.2 ps
+     - 0.63
+
+The two rows come from different stages and parasitics, so they compare
+only roughly, but the pin's move did not shorten the partition's own
+insertion: its tree still starts at a root near the middle of the
+registers, which the north pin reaches over about 50 um of wire. What the
+move changes is the top's route to each pin.
+
+Repair after routing
+--------------------
+
+The repair stage (``flow/eco.tcl``) read the routed layout with its
+extraction and the test modes' ring input check:
+
+.. code-block:: text
+
+   eco: before repair
+   worst slack max 9.00
+   worst slack min -7.36
+   _41888_/C                             320.00  346.82  -26.82 (VIOLATED)
+   eco: 0 cells swapped faster for setup, 14 slower for hold, 1 faster for slew
+   eco: slew buffer eco_slew_67446 for 33 loads of place4711/Y, worst setup 9.00 ps
+   eco: 7 cells added or resized, 14 nets to route again
+   [ERROR DRT-1231] Pin u_alloc_port.entry_data\[2\]\[132\]$_DFFE_PP_/SI does not have access point
+   [ERROR DRT-1231] Pin u_response.framed_data\[34\]$_DFF_P_/SE does not have access point
+   eco: pin ... has no access point, routing _01503_ again
+   [INFO DRT-0199]   Number of violations = 225.   (64th iteration)
+   worst slack max 9.00
+   worst slack min 2.14
+
+The repair met timing (setup +9.0 ps, hold +2.1 ps) but its detailed route
+did not: the router stopped on two pins far from every new cell (DRT-1231),
+the stage's retry dropped those nets' wires and routed again, and the router
+then ran its 64 iterations down to 225 violations, 219 of them metal spacing
+between the gated clock nets of the tag file and the rails on M1 and M2. The
+stage's retry had not run on a design before. The stage did not fail on
+them, which is a fault of the stage: a repair that leaves router violations
+must stop.
+
+The hold misses that the repair needs cells for are the six ring inputs
+that the test modes budget on the scan clock; the flow's constraints time
+them on the ring clock alone, so no repair before routing sees them. Moving
+that check into the flow's constraints would let the tree's and the global
+route's repairs fix them, and leave the stage only the threshold-voltage
+swaps, which route nothing.
+
+What this run leaves
+--------------------
+
+- The top was built on views of the routed layout before its repair
+  (``LINK_ABSTRACT_SOURCE=6_final``), which differ from the repaired ones by
+  seven cells.
+- The partition's sign-off ran on that layout (see ``runs/runs.rst``).
+- Not run: the repair stage again, the partition's scan simulation on
+  this layout, and the project's IR and Vt scripts on it.
