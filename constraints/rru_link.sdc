@@ -94,5 +94,15 @@ if {$rru_mode in {shift capture}} {
   budget_outputs $scan 4000 [concat $link_outputs $client_outputs $top_outputs $ring_outputs]
 }
 
+# The test modes budget the ring inputs on scan_clk from the registers' mean arrival, while the
+# ring flip-flops follow the clk pin through u_ring_clock_mux and are clocked later than that mean.
+# The flow adds that budget to the ring clock's, so that the repairs after the tree and after
+# global route see the test modes' hold check. Left to the repair after routing, it took six hold
+# buffers whose detailed route failed on the partition at the 52% outline.
+if {$rru_mode eq "flow"} {
+  set_input_delay {*}$scan -max 4000 -add_delay $ring_inputs
+  set_input_delay {*}$scan -min 0 -add_delay $ring_inputs
+}
+
 bound_resets
 bound_crossings $functional_only

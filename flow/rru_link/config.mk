@@ -19,3 +19,8 @@ export POST_PDN_TCL = $(LEVEL_SCRIPTS)/blockage.tcl
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+
+# Electrical repair margin. On the routed partition at the 52% outline, slew
+# reached 347 ps against 320 ps on the loads of a placement buffer that the
+# repairs before routing had read within the limit.
+export SLEW_MARGIN = 15
