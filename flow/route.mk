@@ -11,8 +11,13 @@ LINK_HOLD_MARGIN ?= 6
 TOP_HOLD_MARGIN ?= 4
 
 # Clock tree
+# The partition's sink clusters are held to 25 um across. At the 52% outline
+# the tree builder hung 23 scattered flip-flops of a tag file group on one
+# buffer 47 um from the furthest, whose clock pins then read 83 ps of slew at
+# TT against the 60 ps limit.
 LINK_CTS_SETTINGS = \
   CTS_DETACH_MACROS=fakeregfile_128x64 \
+  CTS_CLUSTER_DIAMETER=25 \
   HOLD_SLACK_MARGIN=$(LINK_HOLD_MARGIN)
 
 # The top repairs hold with the kit's delay cells too (cts_repair.tcl).
