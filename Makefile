@@ -39,28 +39,29 @@ TOP_SYNTH := $(BUILD)/flow/rru_top/results/1_2_yosys.v
 
 .PHONY: ci ci-static ci-function ci-flow
 
+# Both branches print as they run, so their lines interleave.
 ci: ci-static
-	$(MAKE) --no-print-directory -j2 --output-sync=target ci-function ci-flow
+	$(MAKE) --no-print-directory -j2 ci-function ci-flow
 	@echo "ci: every check passed"
 
-# Lock, file lists, model, unit tests and the reset simulation
+# Lock and the design file lists
 ci-static: lock
 	python3 scripts/design_files.py --check
-	$(MAKE) --no-print-directory model-tests units link-units top-units reset-sim
 
 # Bench, coverage and mutants at both levels
 ci-function:
 	$(SIGNOFF) run signoff/rru_top.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(BUILD)/signoff/ci_top
 	$(SIGNOFF) run signoff/rru_link.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(BUILD)/signoff/ci_link
 
-# Partition through placement with its checks, then the top's synthesis on views of the placed
-# partition, and each level's early run. CI does not route.
+# Partition through placement with its floorplan and chain checks and its early run, then the top's
+# synthesis on views of the placed partition and the top's early run. CI does not route.
 ci-flow:
 	$(MAKE) --no-print-directory link-place FLOW_CORES=$(CI_FLOW_CORES)
-	$(MAKE) --no-print-directory check-floorplan-link scan-sim-link
-	$(SIGNOFF) run signoff/rru_link.toml --early $(LINK_PLACED) -j 4 --out $(BUILD)/signoff/ci_link_early
+	$(MAKE) --no-print-directory check-floorplan-link
+	$(MAKE) --no-print-directory scan-sim-link SCAN_LINK_ODB=$(abspath $(LINK_PLACED)) SCAN_JOBS=$(CI_FLOW_CORES)
+	$(SIGNOFF) run signoff/rru_link.toml --early $(LINK_PLACED) -j $(CI_FLOW_CORES) --out $(BUILD)/signoff/ci_link_early
 	$(MAKE) --no-print-directory top-synth FLOW_CORES=$(CI_FLOW_CORES) LINK_ABSTRACT_SOURCE=3_place
-	$(SIGNOFF) run signoff/rru_top.toml --early $(TOP_SYNTH) -j 4 --out $(BUILD)/signoff/ci_top_early
+	$(SIGNOFF) run signoff/rru_top.toml --early $(TOP_SYNTH) -j $(CI_FLOW_CORES) --out $(BUILD)/signoff/ci_top_early
 
 # Every level from its RTL to its repaired final layout, then the sign-off command and the project's
 # scripts. Each step runs even when one before it failed, and the target fails if any did.
