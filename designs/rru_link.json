@@ -73,7 +73,8 @@
       "+test=reset_both",
       "+test=bist",
       "+test=errors",
-      "+test=test_mode"
+      "+test=test_mode",
+      "+test=atomic_rate"
     ]
   },
   "spec": "doc/spec.rst",

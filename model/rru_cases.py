@@ -3,10 +3,12 @@
 import random
 
 from rru_model import (ATOMIC_SLOTS, Barrier, CHECK_AFTER_DONE, CHECK_BEFORE_DONE, CHECK_BEFORE_RELEASE,
-                       CounterCheck, LINKS, MASK64, Pause, Request, TAGS, link_of_flow)
+                       CounterCheck, LINKS, MASK64, Pause, RateCheck, Request, TAGS, link_of_flow)
 
 COMMAND = "python3 model/rru_model.py vectors tests/cases"
 BIST_SWEEP = 9
+RATE_ROUND_TRIP = 100
+RATE_PAIRS = 640
 
 
 def flow_for(link, rng):
@@ -315,6 +317,21 @@ def errors():
     return [items]
 
 
+# Alternate one-flit atomics and reads on blocks of their own, so that only the slots limit the
+# stream. The link model takes two cycles to return a one-flit response, so a delay of R - 2 gives a
+# round trip of R at the link ports.
+def atomic_rate():
+    rng = random.Random(101)
+    items = [RateCheck(round_trip=RATE_ROUND_TRIP, tolerance_percent=1.0)]
+    for index in range(RATE_PAIRS):
+        link = index % LINKS
+        address = 0xD00000 + 128 * index
+        items.append(atomic(address, 1, link, rng, delay=RATE_ROUND_TRIP - 2))
+        items.append(read(address + 64, 1, (link + 1) % LINKS, rng, delay=RATE_ROUND_TRIP - 2))
+    items.append(CounterCheck())
+    return [items]
+
+
 def test_mode():
     rng = random.Random(91)
     items = random_phase(rng, 0xC00000, 30) + [Pause()]
@@ -334,4 +351,5 @@ CASES = {
     "bist": bist,
     "errors": errors,
     "test_mode": test_mode,
+    "atomic_rate": atomic_rate,
 }

@@ -13,6 +13,9 @@ BLOCK_MASK = (1 << 28) - 1
 LINKS = 4
 TAGS = 128
 ATOMIC_SLOTS = 32
+# Cycles that a slot stays held inside the unit on top of the link round trip: 4 from allocation
+# to the header on the link, 6 from the response's last flit until the slot is free again.
+SLOT_HOLD_CYCLES = 10
 WORD_MULTIPLIER = 0x9E3779B97F4A7C15
 MAX_CANDIDATES = 64
 
@@ -25,6 +28,7 @@ RECORD_HEADER = 0x5
 RECORD_LENGTH_COUNTERS = 0x6
 RECORD_PAUSE = 0x7
 RECORD_BARRIER = 0x8
+RECORD_RATE = 0x9
 RECORD_FILE_END = 0xF
 VECTOR_VERSION = 1
 
@@ -46,6 +50,16 @@ def link_of_flow(flow):
 
 def initial_word(word_index):
     return ((word_index + 1) * WORD_MULTIPLIER) & MASK64
+
+
+def atomic_rate(round_trip, slots=ATOMIC_SLOTS):
+    """Highest rate of atomics, in requests per cycle, for a link round trip in cycles.
+
+    A slot is held for SLOT_HOLD_CYCLES inside the unit plus the round trip. An atomic that finds
+    every slot held waits at the queue head, so the reads behind it wait too, and a stream that
+    is half atomics carries its reads at this rate as well.
+    """
+    return min(1.0, slots / (SLOT_HOLD_CYCLES + round_trip))
 
 
 @dataclasses.dataclass
@@ -144,6 +158,13 @@ class CounterCheck:
 @dataclasses.dataclass
 class Pause:
     """The fabric stops until the bench resumes it; no ordering follows from it."""
+
+
+@dataclasses.dataclass
+class RateCheck:
+    """The bench measures the atomic rate over the stream and compares it with atomic_rate()."""
+    round_trip: int = 100
+    tolerance_percent: float = 1.0
 
 
 @dataclasses.dataclass
@@ -359,6 +380,18 @@ def _meta(request, response, index):
     return meta
 
 
+# Expected rate in millionths of a request per cycle, round trip, tolerance in tenths of a percent,
+# slot count and hold cycles.
+def _rate_record(check):
+    word = RECORD_RATE << 124
+    word |= round(1e6 * atomic_rate(check.round_trip)) & 0xFFFFFFFF
+    word |= (check.round_trip & 0xFFFF) << 32
+    word |= round(10 * check.tolerance_percent) << 48
+    word |= ATOMIC_SLOTS << 64
+    word |= SLOT_HOLD_CYCLES << 80
+    return word
+
+
 def encode_epochs(epochs):
     words = []
     golden = [(RECORD_GOLDEN << 124) | (address << 64) | initial_word(address >> 3) for address in GOLDEN_ADDRESSES]
@@ -387,6 +420,8 @@ def encode_epochs(epochs):
                 body.append(RECORD_BARRIER << 124)
             elif isinstance(item, Pause):
                 body.append(RECORD_PAUSE << 124)
+            elif isinstance(item, RateCheck):
+                body.append(_rate_record(item))
         body.append(RECORD_EPOCH_END << 124)
     body.append(RECORD_FILE_END << 124)
     total = 1 + len(golden) + len(body)
@@ -435,6 +470,11 @@ def describe(words):
             length = [(following >> (16 * link)) & 0xFFFF for link in range(LINKS)]
             yield f"counters misaligned {word & 0xFFFF} stale {stale} length_error {length}"
             position += 2
+        elif kind == RECORD_RATE:
+            yield (f"rate check {(word & 0xFFFFFFFF) / 1e6:.6f} atomics per cycle at a round trip of"
+                   f" {(word >> 32) & 0xFFFF} cycles, within {((word >> 48) & 0xFFFF) / 10:.1f}%"
+                   f" ({(word >> 64) & 0xFFFF} slots, {(word >> 80) & 0xFFFF} cycles held inside)")
+            position += 1
         else:
             names = {RECORD_EPOCH_END: "epoch end", RECORD_GOLDEN: "initial word", RECORD_HEADER: "header",
                      RECORD_PAUSE: "pause", RECORD_BARRIER: "barrier", RECORD_FILE_END: "end"}

@@ -946,35 +946,45 @@ module rru_tb;
     bist_window = 0;
   endtask
 
-  // Each node's held responses are answered at a swept number of core cycles after the ring edge
-  // on which the node takes its CONTROL write. The top turns idle when its atomic's done report
-  // arrives, a partition when its read has left the client port, so across the sweep every level
-  // turns idle before, during and after its eight-cycle wait. The STATUS read and the CONTROL clear
-  // follow in the same group of frames, 20 and 40 ring cycles after each write.
-  localparam int SWEEP_FIRST = 8;
-  localparam int SWEEP_STEP = 2;
-  localparam int TOP_LATER = 8;
+  // Each node's held responses are answered at an offset in core cycles from the ring edge on which
+  // the node takes its CONTROL write. The top turns idle when its atomic's done report arrives, a
+  // partition when its read has left the client port. A level asked for BIST closes its ports and
+  // decides eight cycles later, so it must run when it was answered long before its request and
+  // refuse when it was answered long after, since a closed partition takes no response and the
+  // top's done report cannot precede its answer. The first two repeats check both ends, and the
+  // others halve the interval between them for each node, so that its level turns idle ever
+  // closer to the cycle in which it decides, wherever that cycle lies. The STATUS read and the
+  // CONTROL clear follow in the same group of frames, 20 and 40 ring cycles after each write.
+  localparam int SWEEP_EARLY = -16;
+  localparam int SWEEP_LATE = 48;
 
-  task automatic drain_sweep_step(input int offset, inout int ran [NODES], inout int refused [NODES]);
+  task automatic drain_sweep_step(input int offsets [NODES], output bit ran [NODES]);
     logic [15:0] values [NODES];
     logic [15:0] cleared [NODES];
     int bytes_before;
     longint first_edge;
+    realtime first_ns;
     int answered;
     bytes_before = u_ring.bytes_sent;
     ring_send_all(RING_WRITE, REGISTER_CONTROL, 16'h0001);
     ring_send_all(RING_READ, REGISTER_STATUS, 16'h0000);
     ring_send_all(RING_WRITE, REGISTER_CONTROL, 16'h0000);
     first_frame_edge(bytes_before, first_edge);
+
+    // Take the time of the edge that first_frame_edge names, one ring cycle after the present one.
+    first_ns = $realtime - 0.01 + 10.0;
     answered = 0;
+
+    // Answer each node at its own offset, which may lie before its write edge.
     for (int node = 0; node < NODES; node++) begin
       automatic int late = node;
+      automatic realtime answer_ns = first_ns + 10.0 * (6 * late + 3) + offsets[late] * period_ns;
       fork
         begin
-          while (ring_cycle < first_edge + 6 * late + 3) begin
-            @(posedge ring_clk);
+          if (answer_ns > $realtime) begin
+            #(answer_ns - $realtime);
           end
-          wait_cycles(offset + (late == 0 ? TOP_LATER : 0));
+          @(posedge clk);
           link_allow[late == 0 ? 0 : late - 1]++;
           answered++;
         end
@@ -986,13 +996,12 @@ module rru_tb;
 
     // A level either runs or refuses, never both.
     for (int node = 0; node < NODES; node++) begin
-      if (values[node][3:0] == 4'b1000) begin
-        refused[node]++;
-      end else if (values[node][3:0] == 4'b0001 || values[node][3:0] == 4'b0010) begin
-        ran[node]++;
-      end else begin
+      ran[node] = 0;
+      if (values[node][3:0] == 4'b0001 || values[node][3:0] == 4'b0010) begin
+        ran[node] = 1;
+      end else if (values[node][3:0] != 4'b1000) begin
         fail($sformatf("node %0d STATUS is %h after a BIST request at drain offset %0d", node, values[node],
-                       offset));
+                       offsets[node]));
       end
     end
     while (answered < NODES || !drained()) begin
@@ -1001,12 +1010,14 @@ module rru_tb;
   endtask
 
   task automatic run_drain_sweep();
-    int ran [NODES];
-    int refused [NODES];
+    int early [NODES];
+    int late [NODES];
+    int offsets [NODES];
+    bit ran [NODES];
     string outcome;
     for (int node = 0; node < NODES; node++) begin
-      ran[node] = 0;
-      refused[node] = 0;
+      early[node] = SWEEP_EARLY;
+      late[node] = SWEEP_LATE;
     end
     for (int link = 0; link < LINKS; link++) begin
       link_hold[link] = 1;
@@ -1019,19 +1030,41 @@ module rru_tb;
              != link_order[0].size() + link_order[1].size() + link_order[2].size() + link_order[3].size()) begin
         @(posedge clk);
       end
+
+      // Pick the offsets: both ends first, then the middle of each node's interval.
+      for (int node = 0; node < NODES; node++) begin
+        offsets[node] = repeat_index == 0 ? SWEEP_EARLY
+                      : repeat_index == 1 ? SWEEP_LATE
+                      : early[node] + (late[node] - early[node]) / 2;
+      end
       start_closure_check();
-      drain_sweep_step(SWEEP_FIRST + SWEEP_STEP * repeat_index, ran, refused);
+      drain_sweep_step(offsets, ran);
       finish_closure_check("in the drain sweep");
+
+      // Check the ends and narrow each node's interval.
+      outcome = "";
+      for (int node = 0; node < NODES; node++) begin
+        outcome = {outcome, $sformatf(" %0d:%0d %s", node, offsets[node], ran[node] ? "ran" : "refused")};
+        if (repeat_index == 0 && !ran[node]) begin
+          fail($sformatf("node %0d refused BIST although its level was answered %0d cycles before the request",
+                         node, -SWEEP_EARLY));
+        end else if (repeat_index == 1 && ran[node]) begin
+          fail($sformatf("node %0d ran BIST although its level was answered %0d cycles after the request", node,
+                         SWEEP_LATE));
+        end else if (repeat_index > 1 && ran[node]) begin
+          early[node] = offsets[node];
+        end else if (repeat_index > 1) begin
+          late[node] = offsets[node];
+        end
+      end
+      $display("cycle %0d: drain sweep %0d, node:offset outcome%s", cycle, repeat_index, outcome);
     end
     for (int link = 0; link < LINKS; link++) begin
       link_hold[link] = 0;
     end
     outcome = "";
     for (int node = 0; node < NODES; node++) begin
-      outcome = {outcome, $sformatf(" node %0d ran %0d refused %0d", node, ran[node], refused[node])};
-      if (ran[node] == 0 || refused[node] == 0) begin
-        fail($sformatf("the drain sweep gave node %0d only one outcome", node));
-      end
+      outcome = {outcome, $sformatf(" node %0d ran at %0d and refused at %0d", node, early[node], late[node])};
     end
     $display("cycle %0d: BIST requested while draining,%s", cycle, outcome);
     wait_ring_cycles(6);
@@ -1120,6 +1153,118 @@ module rru_tb;
     run_bist_once(-1, 1);
     resume_driver();
     serve_stream(0);
+  endtask
+
+  // atomic_rate
+  localparam int RATE_SKIP = 2 * ATOMIC_SLOTS;
+
+  // Every request must reach its link after the one before it in fabric order, so that no read
+  // passes an atomic that waits for a slot. With every link_req_ready high the partitions' equal
+  // pipelines keep the dispatch order at the link ports.
+  task automatic check_dispatch_order(output int atomics [$]);
+    for (int id = 0; id < entries.size(); id++) begin
+      if (!header_edge.exists(id)) begin
+        fail($sformatf("%s never reached its link", describe(id)));
+        return;
+      end
+      if (id > 0 && header_edge[id] <= header_edge[id - 1]) begin
+        fail($sformatf("%s reached its link at cycle %0d, not after the older %s at cycle %0d", describe(id),
+                       header_edge[id], describe(id - 1), header_edge[id - 1]));
+      end
+      if (is_atomic(id)) begin
+        atomics.push_back(id);
+      end
+    end
+  endtask
+
+  // Find how long a slot stays held inside the unit, as seen at the link ports: the largest H for
+  // which no atomic reached its link while ATOMIC_SLOTS older ones had taken their last flit less
+  // than H cycles earlier or not at all.
+  function automatic int slot_hold(int atomics [$], int first, int last);
+    int worst;
+    for (int hold = 0; hold <= 40; hold++) begin
+      worst = 0;
+      for (int index = first; index < last; index++) begin
+        int held;
+        held = 1;
+        for (int older = index - 2 * ATOMIC_SLOTS; older < index; older++) begin
+          if (older >= 0 && done_edge[atomics[older]] > header_edge[atomics[index]] - hold) begin
+            held++;
+          end
+        end
+        worst = held > worst ? held : worst;
+      end
+      if (worst > ATOMIC_SLOTS) begin
+        return hold - 1;
+      end
+    end
+    return 40;
+  endfunction
+
+  // Measure the atomics' rate between the headers of two atomics away from the stream's ends, and
+  // their mean round trip at the link ports.
+  task automatic check_atomic_rate();
+    int atomics [$];
+    int first;
+    int last;
+    int counted;
+    int reads;
+    int hold;
+    longint cycles;
+    real rate;
+    real read_rate;
+    real round_trip;
+    real deviation;
+    if (!rate_check) begin
+      fail("the vectors hold no rate check");
+      return;
+    end
+    check_dispatch_order(atomics);
+    if (atomics.size() < 4 * RATE_SKIP) begin
+      fail($sformatf("only %0d atomics reached their links", atomics.size()));
+      return;
+    end
+    first = atomics[RATE_SKIP];
+    last = atomics[atomics.size() - RATE_SKIP];
+    counted = atomics.size() - 2 * RATE_SKIP;
+    cycles = header_edge[last] - header_edge[first];
+    rate = real'(counted) / real'(cycles);
+    round_trip = 0.0;
+    for (int index = RATE_SKIP; index < atomics.size() - RATE_SKIP; index++) begin
+      round_trip += real'(done_edge[atomics[index]] - header_edge[atomics[index]]);
+    end
+    round_trip /= real'(counted);
+    reads = 0;
+    for (int id = first; id < last; id++) begin
+      reads += is_atomic(id) ? 0 : 1;
+    end
+    read_rate = real'(reads) / real'(cycles);
+    hold = slot_hold(atomics, RATE_SKIP, atomics.size() - RATE_SKIP);
+    $display("cycle %0d: %0d atomics and %0d reads reached their links in %0d cycles", cycle, counted, reads,
+             cycles);
+    $display("FIGURE atomic_rate %0.4f", rate);
+    $display("FIGURE atomic_read_rate %0.4f", read_rate);
+    $display("FIGURE atomic_round_trip_cycles %0.2f", round_trip);
+    $display("FIGURE atomic_hold_cycles %0d", hold);
+
+    // Compare with the model, whose round trip the link models must have kept.
+    if (round_trip < real'(rate_round_trip) - 1.0 || round_trip > real'(rate_round_trip) + 1.0) begin
+      fail($sformatf("the atomics' round trip was %0.2f cycles, not the model's %0d", round_trip, rate_round_trip));
+    end
+    if (hold != rate_hold_cycles) begin
+      fail($sformatf("a slot stays held %0d cycles inside the unit, the model says %0d", hold, rate_hold_cycles));
+    end
+    deviation = 100.0 * (rate - rate_expected) / rate_expected;
+    $display("atomic rate %0.4f a cycle against the model's %0.4f (%0d slots / (%0d + %0d)), %0.2f%% off, within %0.1f%%",
+             rate, rate_expected, rate_slots, rate_hold_cycles, rate_round_trip, deviation, rate_tolerance_percent);
+    if (deviation > rate_tolerance_percent || deviation < -rate_tolerance_percent) begin
+      fail($sformatf("atomic rate %0.4f a cycle is %0.2f%% off the model's %0.4f", rate, deviation, rate_expected));
+    end
+  endtask
+
+  task automatic run_atomic_rate();
+    serve_stream(0);
+    check_atomic_rate();
   endtask
 
   // test_mode
@@ -1227,6 +1372,7 @@ module rru_tb;
       "reset_both": run_reset_both();
       "bist": run_bist();
       "test_mode": run_test_mode();
+      "atomic_rate": run_atomic_rate();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

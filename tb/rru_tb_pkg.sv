@@ -16,6 +16,7 @@ package rru_tb_pkg;
   localparam logic [3:0] RECORD_LENGTH_COUNTERS = 4'h6;
   localparam logic [3:0] RECORD_PAUSE = 4'h7;
   localparam logic [3:0] RECORD_BARRIER = 4'h8;
+  localparam logic [3:0] RECORD_RATE = 4'h9;
   localparam logic [3:0] RECORD_FILE_END = 4'hF;
 
   // ordering checks made when a request reaches its link
@@ -142,6 +143,14 @@ package rru_tb_pkg;
   longint window_end = -1;
   int window_flits [LINKS];
   int window_offered [LINKS];
+
+  // atomic rate that the model expects
+  bit rate_check = 0;
+  real rate_expected = 0.0;
+  int rate_round_trip = 0;
+  real rate_tolerance_percent = 0.0;
+  int rate_slots = 0;
+  int rate_hold_cycles = 0;
 
   // results
   int error_count = 0;
@@ -297,6 +306,19 @@ package rru_tb_pkg;
           if (initial_word(word[97:67]) != word[63:0]) begin
             fail($sformatf("initial word at %h is %h in the bench and %h in the model", word[97:64],
                            initial_word(word[97:67]), word[63:0]));
+          end
+          position++;
+          continue;
+        end
+        RECORD_RATE: begin
+          rate_check = 1;
+          rate_expected = real'(word[31:0]) / 1.0e6;
+          rate_round_trip = int'(word[47:32]);
+          rate_tolerance_percent = real'(word[63:48]) / 10.0;
+          rate_slots = int'(word[79:64]);
+          rate_hold_cycles = int'(word[95:80]);
+          if (rate_slots != ATOMIC_SLOTS) begin
+            fail($sformatf("the model has %0d atomic slots and the bench %0d", rate_slots, ATOMIC_SLOTS));
           end
           position++;
           continue;

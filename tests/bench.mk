@@ -1,8 +1,9 @@
 # Top-level testbench and its vectors
 
 BENCH_DIR := $(BUILD)/bench
-BENCH_TESTS := workload random backpressure reset_core reset_ring reset_both bist errors test_mode
+BENCH_TESTS := workload random backpressure reset_core reset_ring reset_both bist errors test_mode atomic_rate
 BENCH_PERIOD_NS := 0.909
+BENCH_JOBS ?= 4
 BENCH_MODELS := tb/models/rru_fault_pkg.sv tb/models/fakeregfile_128x64.sv tests/units/link/kit_cells.sv
 BENCH_RTL := rtl/rru_pkg.sv $(filter-out rtl/rru_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 BENCH_TB := tb/rru_tb_pkg.sv tb/rru_tb_link.sv tb/rru_tb_client.sv tb/rru_tb_ring.sv tb/rru_tb.sv
@@ -21,7 +22,7 @@ bench-build: $(BENCH_DIR)/rru_tb
 $(BENCH_DIR)/rru_tb: $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_TB)
 	@mkdir -p $(BENCH_DIR)
 	@echo "bench: building with Verilator"
-	@verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style \
+	@verilator --binary --timing --timescale 1ns/1ps -j $(BENCH_JOBS) -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module rru_tb -Mdir $(BENCH_DIR)/obj -o ../rru_tb \
 	  $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_TB) > $(BENCH_DIR)/build.log 2>&1 \
 	  || { tail -40 $(BENCH_DIR)/build.log; echo "bench: build failed"; exit 1; }

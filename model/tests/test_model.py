@@ -173,6 +173,18 @@ def test_broken_model_fails(broken, check):
         check(broken)
 
 
+def test_atomic_rate():
+    print("atomic rate: ATOMIC_SLOTS / (10 + R), never above one a cycle, carried in the vectors")
+    assert rru_model.ATOMIC_SLOTS == 32
+    assert rru_model.atomic_rate(100) == pytest.approx(32 / 110)
+    assert rru_model.atomic_rate(100, slots=80) == pytest.approx(80 / 110)
+    assert rru_model.atomic_rate(22) == 1.0
+    assert rru_model.atomic_rate(12) == 1.0
+    words = rru_model.encode_epochs([[rru_model.RateCheck(round_trip=100, tolerance_percent=1.0)]])
+    assert "rate check 0.290909 atomics per cycle at a round trip of 100 cycles, within 1.0%" \
+        " (32 slots, 10 cycles held inside)" in list(rru_model.describe(words))
+
+
 def test_vector_round_trip():
     print("vectors: encode and decode a request")
     request = Request(opcode=8, flits=3, address=0x2_1234_5670, flow=0xBEEF, source=0x5A, operand=MASK64)

@@ -95,9 +95,14 @@ module queue_tb;
     check(model.size() == 0 && empty, $sformatf("%0d entries left after draining", model.size()));
   endtask
 
+  // Hold the macro model's checks off until the reset has acted, because the queue reads the
+  // macros from its unknown start state until then.
   initial begin
+    $assertoff;
     repeat (4) @(posedge clk);
     rst_n = 1'b1;
+    @(posedge clk);
+    $asserton;
 
     $display("fill without pops");
     write_percent = 100;
