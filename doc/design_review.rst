@@ -86,3 +86,64 @@ specification, section Protocol models). No target was relaxed.
      - low
      - None in the design. The specification states that such a header belongs to the new request, and the testbench sends stale responses only while the tag cannot be allocated again.
      - pipeline model
+
+Changes after the first full pass
+---------------------------------
+
+Four changes to the plan were reviewed in the same way: ``ATOMIC_SLOTS`` from
+64 to 32, the outline goals, the scan order with the top's segments last, and
+the partition's clock pin. The clock pin's place is a design choice beyond
+the plan, so it was also given to a reader who had no part in it, with only
+the requirements and the plan. The last four rows are that reader's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 9 28 23
+
+   * - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - At 32 slots and a link round trip of 100 cycles, atomics alone run at 32 / 110 = 0.29 a cycle, and with half the requests atomic the reads behind a waiting atomic drop to the same rate. The plan said that read throughput never depends on the slots.
+     - medium
+     - 32 stays, as the value in the accepted range nearest the planned cell count. The specification states the atomic rate ``ATOMIC_SLOTS`` / (10 + R) and the wait of the reads queued behind a waiting atomic.
+     - ``+test=atomic_rate`` (half the requests atomic, a long link delay, the measured rate against the stated one)
+   * - With the top's segments last, ``scan_in`` is first taken by ``u_link0`` at 2 ns. Left on ``scan_clk_top`` with a 4 ns budget, it misses setup by 2 ns, and ``scan_out`` is now launched at the top's phase.
+     - low
+     - ``scan_in`` is budgeted on the rising edge of ``scan_clk_l0`` and ``scan_out`` on the falling edge of ``scan_clk_top``, where the top's lockup latches open.
+     - sign-off slack in ``shift`` and ``capture``, ``make scan-sim-top`` on the final netlists (order, each hop, the tester's chain length)
+   * - A 2:1 core of whole 0.27 um rows at 52% needs 303.5 rows. 303 rows give 14,102 um2 (52.2%) and 304 rows 14,193 um2, over the 14,150 um2 goal.
+     - low
+     - The goal stands and the partition takes 303 rows. The floorplan check holds the final layout's utilization to 51% to 53%.
+     - sign-off ``goals`` (die area), ``make check-final-floorplan``
+   * - All partitions are R0, so a clock pin moved to the east edge only moves the 353 um top route from ``u_link0`` to ``u_link3``.
+     - low
+     - The pin is at the middle of the north edge, so the longest top route is about 269 um and the row is mirror-symmetric.
+     - ``make clock-insertion`` at both levels and flat timing (``make check-flat-timing``) on the final layouts
+   * - Moving the pin does not mend the setup miss at SS on ``cli<i>_rsp_ready``. Setup at SS depends on how early the partition's clock is there, and the partition's budgets (479 ps, 434 ps) leave nothing for the clock offset between the levels or for the derate on the clock paths that they do not share.
+     - high
+     - Open. The flat timing of the layouts at the new outline decides it. If it still misses, the partition's inputs from the top get a setup margin and a negative minimum input delay sized from the worst copy, or the top lands each pin later at SS.
+     - flat timing, every crossing endpoint in every mode at SS and FF
+   * - With the pin on the north edge the link output stage is the partition's furthest register group, so ``link<i>_req_ready``, which drives a load enable as ``cli<i>_rsp_ready`` does, may become the worst crossing at FF.
+     - medium
+     - None in the design. Flat timing covers the link ports of all four copies.
+     - flat timing
+   * - The floorplan settings said that the top reaches every copy over the same length of wire. The routes are about 268 um to the outer copies and 92 um to the inner ones, so the copies see different wire delay between the corners.
+     - medium
+     - The comment states the mirror symmetry only. The top's balance buffers each partition's route at a 40 um pitch, so that its delay is made of buffers.
+     - ``make clock-insertion`` on the top, flat timing
+   * - The top's constraints still ran the chains from the top through ``u_link0`` to ``u_link3`` and budgeted ``scan_in`` on ``scan_clk_top``.
+     - medium
+     - The constraints follow the new order (see the row on ``scan_in`` above).
+     - sign-off slack in ``shift``, ``make scan-sim-top``
+
+Checked without a fault: the hop from ``u_link3`` (8 ns) through its lockup
+latch to the top (10 ns) moves each bit exactly one place, with 7 ns of setup
+and 3 ns of hold. The top's own lockup latch at ``scan_out`` adds one cycle
+at the strobe, so a chain is one cycle longer than its flip-flop count in
+either tester order, which the scan shift simulation checks. The reader also
+found no fault in the die areas (14,102 um2 and about 75,470 um2), pin access
+on M5 under the M6 keep-out, the partition's own tree from the north-middle
+root, test mode through the top's clock multiplexers, the ring clock
+multiplexer inside the partition, or the partition's port budgets apart from
+the row above.

@@ -1,18 +1,19 @@
 Partition at the die goal
 =========================
 
-The partition was built again from its synthesis at the outline of the
+The partition was built twice from its synthesis at the outline of the
 locked die goal: 303 rows of 0.27 um with 1.08 um margins, a 167.94 x
 83.97 um die (14,102 um2 against 14,150 um2), with its clock pin at the middle
-of the north edge and the RTL of this session (the Gray counter without its
-binary copy). Every stage ran in the main build with ``make link-abstract``
-on 8 threads, from commits 0bc3f1f to af4e800 (the flow's partition stages
-did not change between them, and the stages after placement were taken from
-their stamps when placement, run again for a change to the stitch script
-that only the top's path uses, gave the same database).
+of the north edge and the RTL after the review of the first full pass (the
+Gray counter without its binary copy). Every stage ran in the main build with
+``make link-abstract`` on 8 threads. The first build ran on the flow of
+0bc3f1f to af4e800, which did not change the partition's stages; its stages
+after placement were taken from their stamps when placement, run again for a
+change to the stitch script that only the top's path uses, gave the same
+database. The second build ran on the flow of 206bfa7.
 
-Results by stage
-----------------
+First build
+-----------
 
 .. code-block:: text
 
@@ -100,12 +101,60 @@ that check into the flow's constraints would let the tree's and the global
 route's repairs fix them, and leave the stage only the threshold-voltage
 swaps, which route nothing.
 
-What this run leaves
---------------------
+The first build's sign-off
+--------------------------
 
-- The top was built on views of the routed layout before its repair
-  (``LINK_ABSTRACT_SOURCE=6_final``), which differ from the repaired ones by
-  seven cells.
-- The partition's sign-off ran on that layout (see ``runs/runs.rst``).
-- Not run: the repair stage again, the partition's scan simulation on
-  this layout, and the project's IR and Vt scripts on it.
+The partition's sign-off on the first build's routed layout before its
+repair (``-D layout=build/flow/rru_link/results/6_final``) ended in
+``SIGNOFF FAIL rru_link (not signed off): 24 passed; failed: slack, clocks,
+electrical, exceptions, record``:
+
+.. code-block:: text
+
+   fail slew/func/TT: 14 pins over; worst _41888_/C 0.3292 ns (at most 0.32)
+   fail hold/shift/FF: -0.006972 ns (at least 0), ring_in_data[4] to u_regs.u_node.capture_data[4]$_DFF_P_/D
+   fail slew/func/TT: 83.386 ps (at most 60), u_tags.g_group[2].g_entry[5].slot[3]$_DFFE_PP_/CLK; 26 of 6238 pins over
+
+The clock pins over the limit hung on a tag file group's buffer with 23
+loads, 47 um from the furthest. The ``exceptions`` item came from an edit to
+the partition's constraints while the run was reading them: the modes read
+two versions, and the item counted their reset and crossing bounds twice. The
+same check on the c78c615 layout with the edited constraints passed with 15
+exceptions. DRC, LVS, routing, IR, gate-level simulation, bench, coverage and
+mutants passed, and ``goals`` passed with the die at 14,102 um2.
+
+Second build
+------------
+
+Three changes went into the second build, each at the cause found above:
+
+- The flow's constraints carry the test modes' hold budget of the ring
+  inputs, so that the repairs after the tree and after global route fix
+  them (46d8c4d).
+- The partition's electrical repairs keep a 15% slew margin (46d8c4d).
+- The partition's tree holds its sink clusters to 25 um across
+  (206bfa7).
+
+.. code-block:: text
+
+   rru_link at 4_cts      slow setup wns  52.5 ps  fast hold wns   5.8 ps  1773 hold buffers
+   rru_link at 5_1_grt    slow setup wns  15.1 ps  fast hold wns   6.0 ps
+   [INFO DRT-0199]   Number of violations = 0.
+   rru_link at 6_final    slow setup wns  12.3 ps  fast hold wns   0.2 ps
+   eco: before repair     worst slack max 12.29  worst slack min 0.24
+   eco: 0 cells swapped faster for setup, 4 slower for hold, 0 faster for slew
+   eco: no cell ECO needed
+   eco: after repair      worst slack max 12.29  worst slack min 2.05
+
+The repair needed no cell and routed nothing. The final layout's
+utilization is 51.6% (4,747 um2 of cells). Its register clock arrival reads
+251.1 ps at SS and 150.6 ps at FF (0.60), with extraction.
+
+What stays open
+---------------
+
+- The repair stage's retry after DRT-1231 did not converge on the first
+  build. It did not run on the second, which needed no cell. The stage now
+  fails on any violation that its route leaves (b91c125).
+- The partition's sign-off on the second build is recorded in
+  ``runs/runs.rst``.
