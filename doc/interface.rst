@@ -111,7 +111,7 @@ one per cycle at most, from one queue of 128 entries. The head of the queue
 waits while any of the following holds:
 
 - its block equals the block of an atomic in flight;
-- it is an atomic and all ``ATOMIC_SLOTS`` (64) atomic slots are held;
+- it is an atomic and all ``ATOMIC_SLOTS`` (32) atomic slots are held;
 - its link cannot take a request (no free tag, or the dispatch stage toward it is full).
 
 A waiting head blocks every request behind it. An atomic holds its slot from
@@ -120,6 +120,16 @@ slot freed on ``done_`` in cycle N can be taken, and no longer blocks a
 matching request, from cycle N+1. Dispatch of an atomic in cycle N blocks a
 matching head from cycle N+1, so two requests to one block never pass each
 other when the younger is an atomic or the older is an atomic.
+
+Atomic rate. Let R be the link round trip of an atomic, from the edge that
+takes its header on ``link<i>_req`` to the edge that takes the last flit of its
+response on ``link<i>_rsp``. A slot can be taken again 10 + R cycles after it
+was taken, so a stream of atomics alone moves at most ``ATOMIC_SLOTS`` /
+(10 + R) requests per cycle (32 / 110 = 0.29 at R = 100 cycles), and at most
+one. Because an atomic that waits for a slot holds the queue head, the
+requests behind it wait too. In a stream that is half atomics, the reads
+therefore move at no more than the same rate (0.29 per cycle at R = 100).
+Reads are otherwise limited only by their links.
 
 Order that is free. An older read and a younger atomic to the same block are
 not ordered: the read may be executed before or after the atomic and may

@@ -15,23 +15,35 @@ two physical levels.
      - Module
      - Copies
      - Planned cells
+     - Synthesized cells
      - Macros
    * - Partition
      - ``rru_link``
      - 4 (``u_link0`` to ``u_link3``)
      - 25,000
+     - about 29,700
      - 8 ``fakeregfile_128x64``
    * - Top
      - ``rru_top``
      - 1
      - 16,000 of its own
+     - about 12,050 of its own
      - 2 ``fakeregfile_128x64``
 
-The design holds about 116,000 placed cells and 34 macros. The macro is the
-PDK's 128-word by 64-bit register file with one read and one write port. It
-has a typical-only Liberty view and no layout, so its timing is derated (see
-`Timing budgets`_) and every figure that rests on it is an estimate. Every
-macro is instantiated through ``rru_sram_128x64``.
+The design was planned at about 116,000 placed cells and holds 34 macros.
+Its first synthesis, with 64 atomic slots, gave 133,622 cells. The partition
+came out at 29,677, about half of it the tag register file and its four
+ports, and the slot count does not change it. At 32 slots the top's own
+logic drops from 14,914 to about 12,050 cells, which puts the whole design at
+about 130,760. The derivation and the runs are in the synthesis record (Cell
+counts and the atomic slot count).
+
+The macro is the PDK's 128-word by 64-bit register file with one read and
+one write port. It has a typical-only Liberty view and no layout, so its
+timing is derated (see `Timing budgets`_) and every figure that rests on it
+is an estimate. Every macro is instantiated through ``rru_sram_128x64``,
+which ties both of its clocks to the level's core clock and its write mask
+high.
 
 The ports, request and response formats, registers, reset behaviour and
 ordering rules are given in the interface specification (Bottrop-RRU
@@ -84,18 +96,36 @@ Atomic slots
 ~~~~~~~~~~~~
 
 ``ATOMIC_SLOTS`` (``rru_pkg``) is the number of atomics that can be in flight
-at once. It is planned at 64 and accepted from 32 to 80, and it sets most of
-the top's size, because the hazard match compares the queue head with every
-held slot in one cycle. Read throughput does not depend on it, because reads
-take no slot.
+at once. It is 32, the lowest value of the accepted range of 32 to 80. The
+slot count sets most of the top's size, because the hazard match compares
+the queue head with every held slot in one cycle, and 32 is the value in the
+range that brings the design nearest its planned 116,000 cells.
 
-A slot is held for the atomic's round trip R, from its dispatch to its done
-report. R is the cube's own latency plus about ten cycles of the unit's
-pipelines. A stream of atomics alone therefore reaches
-min(1, ``ATOMIC_SLOTS`` / R) atomics per cycle. With 64 slots the rate stays
-at one per cycle up to R = 64 cycles, and with R = 100 cycles it is 0.64 per
-cycle. Atomics to one block are serialized by the hazard match, so a single
-block sees at most one atomic per R cycles.
+A slot is taken in the cycle in which its atomic leaves the queue head, and
+it can be taken again 10 + R cycles later. R is the link round trip, counted
+at the partition's link ports from the edge that takes the request header on
+``link_req_`` to the edge that takes the last flit of the response on
+``link_rsp_``. The 10 cycles are the unit's own: 4 from the slot's allocation
+to the header's transfer, and 6 from the last flit's transfer through the
+response pipeline and the ``done_`` report to the first cycle in which the
+slot is free. The testbench's ``atomic_rate`` run measures the 10 cycles at
+the ports (Bottrop-RRU verification), and the split was read from the hazard
+unit's slot registers in a simulation of the same run.
+
+A stream of atomics alone therefore reaches at most
+``ATOMIC_SLOTS`` / (10 + R) atomics per cycle, and never more than one. With
+32 slots the rate stays at one per cycle up to R = 22 cycles, and with
+R = 100 cycles it is 32 / 110 = 0.29 per cycle.
+
+Reads take no slot, but read throughput still depends on the slots. An atomic
+that finds every slot held waits at the queue head, and every request behind
+it waits with it. In a stream that is half atomics, the reads therefore also
+move at no more than ``ATOMIC_SLOTS`` / (10 + R) per cycle, 0.29 at
+R = 100, and the fabric port at twice that. Reads alone, and streams with
+few enough atomics, are limited only by the links (`Throughput`_).
+
+Atomics to one block are serialized by the hazard match, so a single block
+sees at most one atomic per 10 + R cycles.
 
 Partition pipeline
 ------------------
@@ -169,6 +199,10 @@ The pipeline has these rules:
   written into its macro at edge 5. The first read of that tag is sampled by
   the macro at edge 6 at the earliest, so no macro word is read at the edge
   at which it is written.
+- Every macro word is read at most once after each write. Payload flit k of
+  a response is read from pair k only when the release issues flit k, and a
+  length error is released without any read. The request queue reads each
+  entry once, and March C- writes every word between two reads of it.
 - The release issues a flit only while the flits in the macro read register,
   the data stage and the three-entry release buffer number fewer than three.
   The client output port (``rru_port_out``) adds an output register and one
@@ -662,7 +696,7 @@ Neither model covers the register ring, BIST, misaligned requests, the
 response status or the flow hash. The message model has no flits and a
 queue of two entries. The pipeline model has no reset, no done report and
 no counts, and its link request port is always ready. All sizes are far
-below the design's 128 tags, 64 slots and 128 queue entries, and every
+below the design's 128 tags, 32 slots and 128 queue entries, and every
 run allows at most one reset, one stale and one wrong-length response.
 
 Cases for the testbench

@@ -23,7 +23,7 @@ You run everything from the root of the repository.
    * - ``make vectors``
      - Writes ``tests/cases/*.hex`` from the model. Commit them with any change to the model or to the cases.
    * - ``make bench``
-     - Builds the bench with Verilator under ``build/bench`` and runs every test with ``+period_ns=0.909``, as sign-off does. It closes with ``N passed, N failed``.
+     - Builds the bench with Verilator under ``build/bench`` and runs every test with ``+period_ns=0.909``, as sign-off does. It closes with ``N passed, N failed``. ``BENCH_DIR`` moves the build and ``BENCH_JOBS`` (4) sets Verilator's threads.
 
 You can also ask the model directly. ``python3 model/rru_model.py expect
 FILE`` reads a request stream with one line per request (``read`` or
@@ -88,6 +88,8 @@ Runs
      - Directed cases of the simultaneous events and error responses (see below), then three slot fills, two passes of tag groups, and 8,192 stale responses on every link before the last counter check.
    * - ``test_mode``
      - ``test_mode`` at 1 and ``scan_en`` at 0, with the five scan clocks alike at 10 ns. The design and the bench run on the scan clocks, while ``clk`` and ``ring_clk`` keep running and must have no effect. Random traffic, ``ID`` reads over the ring and a counter check.
+   * - ``atomic_rate``
+     - 640 one-flit atomics alternating with 640 one-flit reads, each on a block of its own and spread over the links, with every port ready and a link round trip R of 100 cycles. Between the headers of the 64th atomic from the start and the 64th from the end it measures the atomics' rate, the reads' rate, the atomics' mean round trip and the cycles that a slot stays held inside the unit (see below), and prints them as ``FIGURE atomic_rate``, ``atomic_read_rate``, ``atomic_round_trip_cycles`` and ``atomic_hold_cycles``. It fails unless the atomic rate is within 1% of the model's ``ATOMIC_SLOTS`` / (10 + R), the round trip within one cycle of R, the hold equal to the model's 10 cycles, and every request reached its link after the request before it in fabric order.
 
 Every run checks, at every port and in every cycle:
 
@@ -95,7 +97,7 @@ Every run checks, at every port and in every cycle:
 - that ``info`` is constant over a response, and that no flit is lost, duplicated or unexpected;
 - the request header on each link: the request with ``source`` replaced by the tag, and the tag equal to the dispatch number modulo 128;
 - that a tag comes back on a link only after the last flit of its previous response has left the client port;
-- that at most ``ATOMIC_SLOTS`` (64) atomics lie between their header on a link and the last flit of their response;
+- that at most ``ATOMIC_SLOTS`` (32) atomics lie between their header on a link and the last flit of their response;
 - that ``link<i>_req`` holds valid and data until accepted;
 - no gap inside a response while ``cli<i>_rsp_ready`` is high;
 - the latency bound, wherever the client was ready for the whole interval;
@@ -123,6 +125,32 @@ A level asked for BIST closes its ports and waits eight cycles before it decides
 ``bist`` run requests BIST with the fabric paused, every interval in which ``fab_req_ready`` or
 ``link<i>_rsp_ready`` is low must last at least eight cycles, and each of these ports must close
 and reopen at least once.
+
+The atomic rate is read at the link ports. R is the mean, over the atomics
+in the window, of the cycles from the edge that takes an atomic's header on
+``link<i>_req`` to the edge that takes the last flit of its response. The
+link models return a one-flit response in two cycles, so the vectors' delay
+of 98 cycles gives R = 100 wherever a link is not busy with another
+response. The cycles H that a slot stays held inside the unit are read at
+the same ports. A saturated stream puts an atomic on its link as soon as a
+slot is free, so no atomic reaches its link while ``ATOMIC_SLOTS`` older
+atomics took their last flit less than H cycles before, or have not taken
+it yet. The run reports the largest H for which this holds, which is the 4
+cycles from a slot's allocation to its header plus the 6 from the last flit
+to the slot's release. With every
+``link<i>_req_ready`` high the four partitions pass a dispatched request to
+their link ports in the same number of cycles, so the fabric order holds at
+the link ports, and a read that passed a waiting atomic would reach its link
+first.
+
+The macro model (``tb/models/fakeregfile_128x64.sv``) checks two rules of
+the specification in every run and in the unit tests that use it. Every word
+must be written again before it is read again (the rule that the partition
+pipeline gives for payload words, the queue and March C-), and a write must
+be taken on a rising edge of the macro's read clock, which the wrapper ties
+to the same core clock. A failure stops the run with an assertion.
+Sign-off's gate-level runs use the same model, and their results with these
+checks are not recorded here.
 
 The latency bound is held only where the response's tag was the oldest
 when its last payload flit arrived (the older response's last flit left
@@ -231,9 +259,12 @@ Directed cases
    * - BIST started while traffic is held
      - ``bist``
      - ``bist_refused`` at every node, the traffic completes, ports closed for at least eight cycles
-   * - Slot fills: 64 slow atomics, then a read on every tag of every link, whose response arrives while all slots are held, then one more atomic
+   * - Slot fills: 32 slow atomics, then a read on every tag of every link, whose response arrives while all slots are held, then one more atomic
      - ``errors``
-     - the last atomic reaches its link only after a done report, at most 64 atomics in flight
+     - the last atomic reaches its link only after a done report, at most 32 atomics in flight
+   * - Half the requests atomic, with a link round trip of 100 cycles
+     - ``atomic_rate``
+     - atomic rate within 1% of 32 / 110, reads at the same rate and never ahead of an older atomic, slot held 10 cycles inside the unit
    * - Tag groups: the tags of every group of eight answered with the oldest, then the youngest, last, wrong lengths and status codes alternating from tag to tag
      - ``errors``
      - ``info`` and ``length_error`` of every response, ``LENGTH_ERROR_COUNT``
@@ -243,47 +274,134 @@ Directed cases
    * - 8,192 stale responses per link, to every tag in turn
      - ``errors``
      - ``STALE_COUNT`` past bit 13
-   * - BIST requested while draining: each node's held response is answered 8 to 24 core cycles (top 16 to 32) after the ring edge on which the node takes its ``CONTROL`` write
+   * - BIST requested while draining: each node's held response is answered 16 core cycles before or 48 after the ring edge on which the node takes its ``CONTROL`` write, then at offsets that halve the interval between the last run and the last refusal
      - ``bist``
-     - ``STATUS`` shows a clean run (busy or done) or a clean refusal, never both, and every node gives both outcomes over the nine repeats
+     - ``STATUS`` shows a clean run (busy or done) or a clean refusal, never both, a run at the early end and a refusal at the late end
    * - A stuck-at-1 that appears during the final r0 element of March C-
      - ``bist``
      - ``bist_fail`` and the expected fail map bit at every node
 
-Known weaknesses
-----------------
+Results
+-------
 
-The mutant checks of sign-off leave the following survivors, which no test
-at the ports can kill within the bench's 40 seconds.
+The sign-off command was run on this revision's sources at both levels, each
+with its own output folder:
+
+.. code-block:: sh
+
+   signoff run signoff/rru_top.toml --only lock,design,bench,coverage,mutants -j 3 --out build/verif/signoff_top
+   signoff run signoff/rru_link.toml --only lock,design,bench,coverage,mutants -j 3 --out build/verif/signoff_link
 
 .. list-table::
    :header-rows: 1
-   :widths: 35 65
+   :widths: 22 39 39
 
-   * - Mutant
-     - Why it survives
-   * - Read enable of payload pair 1, 2 or 3 inverted (``read_pair == pair``)
-     - The pair is then read at every flit of a response except its own. Flit k is always released after flit k-1 of the same response, which reads the same tag, and no write reaches a complete tag, so the macro still holds the right data when flit k uses it. For pair 0 the client port shows data of an earlier response.
-   * - Write clock of a payload macro inverted
-     - The macro writes on the falling edge, half a cycle early, with the same inputs, because every write input comes from a rising-edge flip-flop. A read could see the difference only in a cycle that writes the same address, which the partition never issues (its payload assertion) and March C- never does. Only static timing can see a write clock on the wrong edge.
-   * - Bits 14 and 15 of ``STALE_COUNT``, bits 13 to 15 of ``LENGTH_ERROR_COUNT`` and ``MISALIGNED_COUNT``
-     - The stale flood drives every ``STALE_COUNT`` past bit 13 with 8,192 two-flit responses per link (about 16,400 cycles). Bit 14 would double that. Every wrong length needs a request of its own, so 8,192 per link take 32,768 fabric cycles, and ``MISALIGNED_COUNT`` would need 8,192 requests with their responses, about 8,200 cycles of full traffic on top of the flood.
+   * - Check
+     - ``rru_top``
+     - ``rru_link``
+   * - lock
+     - PASS, 2 of 2
+     - PASS, 2 of 2
+   * - design
+     - PASS, 14 of 14
+     - PASS, 14 of 14
+   * - bench
+     - PASS, 10 runs, 413 s of simulation
+     - PASS, 10 runs, 401 s of simulation, through the top as ``u_link0`` to ``u_link3``
+   * - coverage
+     - lines 100% (430 of 430), branches 100% (222 of 222)
+     - lines 100% (335 of 335), branches 100% (169 of 169)
+   * - mutants
+     - 30 of 30 caught, 20 of 20 control mutants caught
+     - 30 of 30 caught (one scan-mode mutant set aside and redrawn), 20 of 20 control mutants caught (two others proved equivalent)
+   * - ``FIGURE link_gbps`` (workload)
+     - 140.8
+     - 140.8
+   * - ``FIGURE atomic_rate`` (atomic_rate)
+     - 0.2909, reads 0.2909, round trip 100.67 cycles, slot held 10 cycles
+     - the same
 
-Two checks rest on the design's latencies rather than on the
-specification. The drain sweep answers each node's held response 8 to 24
-core cycles after its ``CONTROL`` write edge, which puts the moment a level
-turns idle inside its eight-cycle wait for about four of the nine repeats.
-If the ring node, the enable synchronizer or the idle pipeline gains or
-loses a few cycles, the run fails with ``the drain sweep gave node N only
-one outcome``, and you move ``SWEEP_FIRST`` in ``tb/rru_tb.sv``. The late
-fault assumes one March operation per cycle and an engine that starts about
-44 cycles after its node's write edge, so an engine with another schedule
-shows up as a missing fail map bit.
+Both runs end in SIGNOFF PARTIAL, because ``--only`` leaves the other
+checks out, gate-level simulation among them. The top's run took 40 minutes
+and the partition's 49, on three cores beside the flow. The model's rate for
+R = 100 is 32 / 110 = 0.2909, so the measured rate is 0.00% off it. The
+bench's runs take about 410 s together at each level, ten times the
+command's advice of 40 s, which is what makes coverage and mutants slow.
+``make units link-units top-units model-tests`` passed every unit test and
+the model's 18 tests.
+
+The bench was also seen to fail where it must, with the bad inputs kept in
+copies under ``build/verif/bad``. With the model's rate in the
+``atomic_rate`` vectors replaced by 32 / 100 (``+vectors=FILE``), the run
+reports ``atomic rate 0.2909 a cycle is -9.09% off the model's 0.3200``.
+With the drain sweep's late end moved to 10 cycles, every node ran BIST at
+that end and the run failed. With the read enable of pair 1 inverted, the
+workload run stopped on ``read word 0 again without writing it``, and with
+the macros' write clock inverted on ``took a write at 79.170 ns, between read
+clock edges``.
+
+Known weaknesses
+----------------
+
+Two mutants change nothing that the ports show, and only the macro model's
+checks (see Bench rules that read the specification) catch them. Both were
+survivors before those checks, and both are caught in the runs above.
+
+- Read enable of payload pair 1, 2 or 3 inverted (``read_pair == pair`` in
+  ``rru_payload``). The pair is then read at every flit of a response except
+  its own. Flit k is always released after flit k-1 of the same response,
+  which reads the same tag, and no write reaches a complete tag, so the
+  macro still holds the right data when flit k uses it. For pair 0 the client
+  port shows data of an earlier response. The enable is needed so that a
+  pair is read only for its own flit, which keeps the read ports of the other
+  three pairs idle and leaves no read of another response's word in the
+  macro's output register. The model stops the run at the second read of a
+  word with no write between.
+- Write clock of a payload macro inverted (``wclk`` in ``rru_sram_128x64``).
+  The macro then writes on the falling edge, half a cycle early, with the
+  same inputs, because every write input comes from a rising-edge flip-flop.
+  A read could see the difference only in a cycle that writes the same
+  address, which the partition never issues (its payload assertion) and
+  March C- never does. The rising edge is needed because the write inputs
+  are timed to it, and on the falling edge the payload registers would have
+  half a period to reach the macro. The model stops the run at a write taken
+  between two edges of its read clock.
+
+No mutant survived at either level. The partition's draw had one mutant
+that acts only in scan mode (the test enable of a clock gate stuck at 1),
+which the command set aside by its own rule and replaced.
+
+The high bits of the counts would survive if a draw picked them, because no
+run reaches them: bits 14 and 15 of ``STALE_COUNT``, and bits 13 to 15 of
+``LENGTH_ERROR_COUNT`` and ``MISALIGNED_COUNT``. The stale flood drives
+every ``STALE_COUNT`` past bit 13 with 8,192 two-flit responses per link
+(about 16,400 cycles), and bit 14 would double that. Every wrong length needs
+a request of its own, so 8,192 per link take 32,768 fabric cycles, and
+``MISALIGNED_COUNT`` would need 8,192 requests with their responses, about
+8,200 cycles of full traffic on top of the flood.
+
+The late fault rests on the design's latencies rather than on the
+specification. It assumes one March operation per cycle and an engine that
+starts about 44 cycles after its node's write edge, so an engine with another
+schedule shows up as a missing fail map bit.
+
+The drain sweep finds its own window. Its two ends follow from the rule that
+a level closes its ports at a BIST request and decides eight cycles later: a
+level answered 16 cycles before its request is idle when it decides, and one
+answered 48 cycles after cannot be, because a closed partition takes no
+response and the top's done report cannot come before its answer. The seven
+repeats that follow halve, for each node, the interval between its last run
+and its last refusal, so the level turns idle ever closer to the cycle in
+which it decides. The run prints the offsets that it reached. On the present
+RTL the top ran when answered 22 cycles after its write edge and refused at
+23, and every partition ran at 18 and refused at 19 (the runs above).
+Both ends lie more than 25 cycles from these offsets, so a pipeline change of
+a few cycles moves only the offsets that the sweep reaches.
 
 A read's done report, which a partition must never make, is visible at the
 top's ports only when the read carries the number of a held atomic slot.
-The slot fills hold all 64 slots while the reads arrive, so any slot number
-from 0 to 63 is caught, but a read that carried 64 to 127 would free
+The slot fills hold all 32 slots while the reads arrive, so any slot number
+from 0 to 31 is caught, but a read that carried 32 to 127 would free
 nothing.
 
 The RTL's port-use assertions (tag file, release buffer, payload) check
@@ -384,6 +502,9 @@ first word give its kind.
    * - 2, 6
      - Counter check: ``MISALIGNED_COUNT``, ``STALE_COUNT`` and ``LENGTH_ERROR_COUNT`` expected after a barrier
      - 2
+   * - 9
+     - Rate check: the model's atomic rate in millionths of a request per cycle, the round trip R, the tolerance in tenths of a percent, the slot count and the cycles held inside the unit
+     - 1
    * - 3
      - End of an epoch
      - 1

@@ -32,7 +32,10 @@ partition instances (14,920 cells in all).
      -
      -
 
-The partition is 19% over its estimate. Its 6,252 flip-flops are the tag
+The partition is 19% over its estimate. About half of it is the tag register
+file: synthesized alone with the Yosys recipe below, ``rru_tag_file`` gives
+14,524 cells, 2,944 of them flip-flops, so its four ports' multiplexers weigh
+more than its storage. The partition's 6,252 flip-flops are the tag
 register file (128 entries of 21 bits), the 128-bit registers of the response
 and release pipelines, the port boundaries and the ring synchronizers. The
 slot count does not change the partition.
@@ -55,12 +58,47 @@ synthesized at three slot counts (Yosys with ``read_slang``, ``synth``,
    * - 80
      - 7,360
 
-Each slot costs about 90 cells. ``ATOMIC_SLOTS`` stays at the planned 64.
-At 64 the top is within 7% of its estimate. About 76 slots would bring the
-top to 16,000 cells, but only by adding match logic to reach a size, and it
-would move the whole design further from 116,000. At 32 the whole design
-would still hold about 131,000 cells, because the partitions' excess of
-about 4,700 cells each is four times the saving. The design is therefore off
-the plan's total by 15% (133,622 synthesized cells against 116,000) with
-every permitted slot count, and the sign-off ceilings (50,000 a partition,
-32,000 at the top) hold with room.
+Each slot costs about 90 cells. The four partitions together exceed their
+plan by about 18,700 cells, more than six times what the fewest slots save at
+the top, so the design stays above its planned 116,000 cells with every
+permitted slot count. ``ATOMIC_SLOTS`` is therefore set to 32, the value in
+the accepted range of 32 to 80 that comes nearest to 116,000. Adding match
+logic to reach the top's own estimate would only move the whole design
+further from it.
+
+To see what 32 slots do to the whole top, the present RTL of the top (with
+Gray counters that keep no binary copy) was synthesized twice with the same
+Yosys recipe as the hazard unit above (``read_slang``, ``synth -flatten``,
+``dfflibmap``, ``abc -D 909`` on the RVT slow-corner libraries, under
+``build/verif/topsynth``). The partition was a black box, and the slot count
+was set in a copy of ``rru_pkg``. This is not the flow's synthesis script, so
+its counts differ from the flow's, but the difference between the two runs is
+the slots' share. The counts below are Yosys's ``stat`` without the macros,
+the partitions and one assertion cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``ATOMIC_SLOTS``
+     - Top's own cells
+     - Flip-flops
+   * - 64
+     - 15,167
+     - 4,336
+   * - 32
+     - 12,302
+     - 3,376
+
+Halving the slots removes 2,865 cells from the top, close to the 2,863 of the
+hazard unit alone. Taken from the flow's 14,914, that leaves the top at about
+12,050 cells, and the whole design at 4 x 29,677 + 12,050, about 130,760
+cells, 13% over the plan. The sign-off ceilings (50,000 a partition, 32,000
+at the top) hold with room.
+
+Throughput pays for the smaller table. A slot is held for 10 cycles inside
+the unit plus the link round trip R, so atomics alone run at 32 / (10 + R) a
+cycle, 0.29 at R = 100 cycles where 64 slots would allow 0.58, and the reads
+behind an atomic that waits for a slot wait with it. The interface specification
+(Ordering at the top) states both limits, and the testbench's
+``atomic_rate`` run measures them. Reads alone still run at the links' full
+rate.
