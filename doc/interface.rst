@@ -31,7 +31,7 @@ Clocks and resets
    * - ``scan_clk_top``, ``scan_clk_l0`` to ``scan_clk_l3``
      - Top level only. Scan clocks of the top and of ``u_link0`` to ``u_link3`` in test mode.
    * - ``scan_in[15:0]``, ``scan_out[15:0]``
-     - Scan chains. In the RTL ``scan_out`` is tied low; chains are stitched in the layout.
+     - Scan chains, stitched in the layout. At the top ``scan_in`` enters ``u_link0`` and ``scan_out`` leaves the top's own lockup latches. In the partition's RTL ``scan_out`` is tied low.
 
 Both resets are sampled by a two-flip-flop synchronizer in their own domain
 at each level, so a reset reaches the logic two cycles after the pin and is
@@ -345,6 +345,67 @@ and writes to them or to read-only registers are ignored.
 Status values are carried from the core clock to the ring clock by
 synchronizers and can lag the core by up to four ``ring_clk`` cycles. Counts
 cross in Gray code, so a read gives either the old or the new value.
+
+Scan shift
+----------
+
+In shift (``test_mode`` = 1, ``scan_en`` = 1) the five scan clocks run at
+10 ns with a 50% duty cycle, and rise at 0 ns (``scan_clk_top``) and at 2, 4, 6
+and 8 ns (``scan_clk_l0`` to ``scan_clk_l3``). A shift cycle holds one rising
+edge of each clock. Chain k runs from ``scan_in[k]`` through chain k of
+``u_link0`` to ``u_link3`` and of the top to ``scan_out[k]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Timing in shift
+   * - ``scan_in[k]``
+     - Driven at most 4 ns after a rising edge of ``scan_clk_l0`` and held to
+       the next one, at which ``u_link0`` takes it.
+   * - ``scan_out[k]``
+     - Changes after each falling edge of ``scan_clk_top`` and is valid from
+       1 ns after the following rising edge to the next falling edge. Strobe
+       it in that window.
+
+A bit that ``u_link0`` takes from ``scan_in[k]`` in one cycle is strobed at
+``scan_out[k]`` L cycles later, where L is the number of flip-flops in the
+chain plus one. The chains link QN to SI, so a chain with an odd number of
+flip-flops inverts the bit, and the latches do not. L is the same whether you
+pulse the top last in each cycle, as the phases give, or first:
+
+- With the top last, every hop moves a bit one place per cycle, the hop from
+  ``u_link3`` to the top included. The top's latch opens only at the falling
+  edge of ``scan_clk_top`` in the next cycle, so the strobe sees the bit one
+  cycle after the top's last flip-flop takes it.
+- With the top first, the top takes at the start of a cycle the bit that the
+  latch of ``u_link3`` has held since the cycle before, which adds the cycle at
+  that hop. The strobe follows the top's edge in the same cycle and sees the
+  value from before it, which adds none.
+
+A partition's own chain, seen at its ports, is as long as its flip-flop count,
+because the next level takes its latch's output at its next rising edge.
+
+.. list-table:: Chain lengths at HEAD (partition's final layout, top after its tree)
+   :header-rows: 1
+
+   * - Chains
+     - Flip-flops in each partition
+     - Flip-flops in the top
+     - Flip-flops in all
+     - L (cycles)
+   * - 0 to 13
+     - 389
+     - 211
+     - 1,767
+     - 1,768
+   * - 14 and 15
+     - 388
+     - 211
+     - 1,763
+     - 1,764
+
+The final layout's figures are those that ``make scan-sim-top`` prints.
 
 Memory BIST
 -----------

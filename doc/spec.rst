@@ -309,16 +309,33 @@ Scan
 ~~~~
 
 Each level has 16 chains of equal length, and the chains are joined at the
-top: ``scan_in[k]`` enters chain k of the top (phase 0 ns), which continues into
-chain k of ``u_link0`` to ``u_link3`` (phases 2, 4, 6 and 8 ns) and leaves at
+top in the order in which the RTL wires the partitions' scan ports.
+``scan_in[k]`` enters chain k of ``u_link0``, which continues through chain k
+of ``u_link1``, ``u_link2`` and ``u_link3`` (phases 2, 4, 6 and 8 ns) into
+chain k of the top (phase 0 ns of the next cycle) and leaves at
 ``scan_out[k]``. Staggering the shift clocks by 2 ns keeps the tester supply
-from seeing all shift current on one edge. Every crossing between phases
-goes from an earlier phase to a later one and ends in a lockup latch
-(``DLLx1``, transparent while the launching clock is low) on the launching
-side. A partition's 16 scan outputs come from its own lockup latches. Scan
-flip-flops are swapped and chains stitched by the project's own
-scripts, and a shift simulation through every chain is run on the final
-netlists.
+from seeing all shift current on one edge. The stitching puts the top's own
+segments after ``u_link3``, so the partitions' scan pins keep the connections
+of the synthesized netlist and only ``scan_out`` is rewired.
+
+Every segment ends in a lockup latch (``DLLx1``, transparent while its own
+clock is low) on the launching side. A partition's 16 scan outputs come from
+its own lockup latches, and each chain of the top ends in ``scan_lockup_<k>``,
+which drives ``scan_out[k]`` through ``scan_out_buffer_<k>``. Each hop between
+partitions goes from an earlier phase to a later one, and the latch holds the
+bit until the next partition has taken it. The hop from ``u_link3`` to the top
+goes from a later phase to an earlier one. The latch of ``u_link3`` opens at
+13 ns, so the top takes at 10 ns the bit that the latch has held since 8 ns,
+with 7 ns of setup before its next edge and 3 ns of hold. The top's own latch
+holds ``scan_out`` from one falling edge of ``scan_clk_top`` to the next,
+across its rising edge.
+
+Scan flip-flops are swapped and chains stitched by the project's own
+scripts. After the clock tree the top's segments are reordered by clock
+arrival. The shift simulation (``make scan-sim-top`` and ``make
+scan-sim-link``) runs through every chain on the final netlists and checks the
+order, each hop and the length that the tester sees (see the interface
+specification, section Scan shift).
 
 Memory BIST
 ~~~~~~~~~~~
