@@ -150,6 +150,9 @@ The repair needed no cell and routed nothing. The final layout's
 utilization is 51.6% (4,747 um2 of cells). Its register clock arrival reads
 251.1 ps at SS and 150.6 ps at FF (0.60), with extraction.
 
+.. image:: rru_link_outline.png
+   :alt: rru_link at its die goal, routed and repaired (second build)
+
 What stays open
 ---------------
 

@@ -68,6 +68,72 @@ top's own groups to the outer partitions, which came latest:
    clock_balance: func     ungated             2392 sinks, median   703.1 ps
    clock_balance: 42 delay buffers
 
-Not run here: detailed routing, the repair after routing, the scan
-simulation, flat timing, and sign-off. The top in the main build, on the
-routed partition's views, is recorded in ``runs/runs.rst``.
+Main build, on the repaired partition's views
+---------------------------------------------
+
+The top was then built in the main build at 8 threads from its synthesis
+through its tree (``make top-cts`` at 78850d0), on views of the partition's
+second build after its repair, and its global route was run alone with the
+route stage's settings (``make top-orfs`` with ``do-5_1_grt``).
+
+.. code-block:: text
+
+   clock_balance: func     gated                896 sinks, median   665.0 ps
+   clock_balance: func     partition u_link0      1 sinks, median   692.3 ps
+   clock_balance: func     partition u_link3      1 sinks, median   694.2 ps
+   clock_balance: func     ungated             2392 sinks, median   708.1 ps
+   clock_balance: 36 delay buffers
+   rru_top at 4_cts     slow setup wns  -1.3 ps  fast hold wns  2.5 ps  769 hold buffers
+   rru_top at 5_1_grt   slow setup wns   2.1 ps  fast hold wns  4.4 ps  822 hold buffers (3.23%)
+
+Global route ran its extra iterations and ended with no overflow. With
+the views of the routed partition, the outer partitions no longer came
+latest, and the balance added 36 delay buffers.
+
+Clock arrival between the levels
+--------------------------------
+
+``make clock-insertion`` on the top after its tree (placement estimate)
+and on the partition's repaired layout (extraction) gives each partition's
+flip-flops as their pin's arrival plus the partition's own mean:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - SS, pin + partition
+     - FF, pin + partition
+     - against the top's register mean (692.3 ps, 421.6 ps)
+   * - ``u_link0``
+     - 481.0 + 251.1 = 732.1 ps
+     - 303.8 + 150.6 = 454.4 ps
+     - +39.8 ps SS, +32.8 ps FF
+   * - ``u_link1``
+     - 479.4 + 251.1 = 730.5 ps
+     - 287.9 + 150.6 = 438.5 ps
+     - +38.2 ps SS, +16.9 ps FF
+   * - ``u_link2``
+     - 479.0 + 251.1 = 730.1 ps
+     - 286.4 + 150.6 = 437.0 ps
+     - +37.8 ps SS, +15.4 ps FF
+   * - ``u_link3``
+     - 484.3 + 251.1 = 735.4 ps
+     - 306.2 + 150.6 = 456.8 ps
+     - +43.1 ps SS, +35.2 ps FF
+
+On the c78c615 layouts the partitions' capturing flip-flops sat 13 ps
+before the top's reference at SS and 74 ps after it at FF, an 87 ps swing.
+Here they sit later than the top's registers at both corners, and the swing
+between the corners is 7 to 22 ps. These figures rest on the top's
+placement estimate before routing and on the mean of all the top's
+registers, not on sign-off's reference, so they only show the direction.
+Flat timing on routed layouts decides the crossing paths.
+
+The shift simulation ran on the top's netlist after its tree with the
+partition's final netlist (``make scan-sim-top``): 28 passed, every chain
+through all five levels, 1,768 shift cycles for chains 0 to 13 and 1,764
+for chains 14 and 15, in either tester order.
+
+Not run: the top's detailed route, its repair after routing, flat timing,
+the IR script on the new layouts, and the top's sign-off. The detailed
+route took over two hours on the last top, longer than was left.

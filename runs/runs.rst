@@ -462,3 +462,43 @@ extracted parasitics at 6_final.
      - after the tree +41.3 ps and 1,972 hold buffers (before: +51.4 ps, 2,021); global route +11.4 ps, +6.0 ps, 2,230 hold buffers (before: +11.4 ps, +6.0 ps, 2,279); the reference pin of the ports now within a few picoseconds of the mean
      - ``rru_top_tree_probe.rst``
 
+   * - ``rru_link``
+     - 0bc3f1f to af4e800 (first build at the die goal, ``make link-abstract``)
+     - eco, routed (repair route failed)
+     - +9.0 ps (flow's final report)
+     - 0
+     - +0.4 ps (flow); -7.36 ps before the repair with the test modes' ring input check
+     - 0
+     - 0 after routing; 225 after the repair's route
+     - 51.8% of the core; sign-off of the routed layout before repair: ``SIGNOFF FAIL`` on slack, clocks, electrical (and exceptions and record)
+     - ``rru_link_outline.rst``
+   * - ``rru_top``
+     - 8e64d0c to af4e800 (scratch copy, 4 threads, views of the partition's tree stage)
+     - 5_1_grt (not kept)
+     - +0.1 ps
+     - 0
+     - +4.0 ps
+     - 0
+     - not routed
+     - die 74,427 um2; 969 hold buffers (3.8%); the scan order's reorder, the hop out of ``u_link3`` and the north root's net names mended on the way
+     - ``rru_top_outline.rst``
+   * - ``rru_link``
+     - 206bfa7 (second build at the die goal, ``make link-abstract``)
+     - eco, routed, GDS, views
+     - +12.3 ps (flow's final report)
+     - 0
+     - +2.05 ps after the repair (four flavour swaps, no cell)
+     - 0
+     - 0
+     - 51.6% of the core; 2,010 hold buffers (3.13%), SLVT 4.1%; clock arrival 251.1 ps SS, 150.6 ps FF
+     - ``rru_link_outline.rst``
+   * - ``rru_top``
+     - 78850d0 (main build, ``make top-cts`` then the route stage's global route alone, on the second build's views)
+     - 5_1_grt
+     - +2.1 ps
+     - 0
+     - +4.4 ps
+     - 0
+     - not routed
+     - 822 hold buffers (3.23%), SLVT 7.1%; partition pins at 479 to 484 ps SS, 286 to 306 ps FF; shift simulation after the tree 28 passed
+     - ``rru_top_outline.rst``
