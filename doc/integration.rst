@@ -105,23 +105,24 @@ the partitions, for the buffers at the link and client pins.
    * - Item
      - Goal
      - c78c615 layouts
-     - Release
+     - HEAD, not yet released
    * - Partition outline
      - at most 14,150 um2, 2:1, which is 167.94 um x 83.97 um at 303 rows
      - 174.96 um x 87.48 um (15,305.5 um2)
-     - (to be filled from the release run)
+     - 167.94 um x 83.97 um (14,101.9 um2), routed and repaired
    * - Top die
      - at most 75,900 um2
      - 795.744 um x 102.06 um (81,213.6 um2)
-     - (to be filled from the release run)
+     - 757.296 um x 98.28 um (74,427.1 um2), through global route
    * - Channels between partitions
      - at most 10 um
      - 8.208 um
-     - (to be filled from the release run)
+     - 8.316 um
 
 The c78c615 figures come from ``runs/rru_top_clean.rst`` and
-``runs/rru_link_clean.rst``, and the areas from ``runs/signoff.csv``. The goals of the release are the
-specification's.
+``runs/rru_link_clean.rst``, and the areas from ``runs/signoff.csv``. The
+HEAD figures come from the main build's runs in ``runs/rru_link_outline.rst``
+and ``runs/rru_top_outline.rst``. The release's figures will replace them.
 
 Every signal pin of the top is on M5 at its north or south edge.
 
@@ -407,21 +408,23 @@ top's clock first or last in a cycle.
    :header-rows: 1
 
    * - Item
-     - Release
+     - HEAD, not yet released
      - c78c615 layouts (older scan order)
    * - Flip-flops in a partition's chain
-     - (to be filled from the release run's scan report)
+     - 389 (chains 0 to 13), 388 (chains 14 and 15)
      - 390 to 391
    * - Flip-flops in the top's own segment
-     - (to be filled from the release run's scan report)
+     - 211
      -
    * - Flip-flops in a whole chain, five levels
-     - (to be filled from the release run's scan report)
+     - 1,767 and 1,763
      - 1,831 to 1,836
    * - Shift cycles that the tester sees
-     - (to be filled from the release run's scan report)
+     - 1,768 and 1,764, in either order
      -
 
+The HEAD figures come from ``make scan-sim-top`` on the partition's final
+netlist and the top's netlist after its tree (``runs/rru_top_outline.rst``).
 The c78c615 figures come from ``make scan-sim-link`` and ``make
 scan-sim-top`` in ``make signoff`` on a clean clone of c78c615
 (``runs/rru_top_clean.rst``), where the top's segment came first.
@@ -519,7 +522,7 @@ the workload.
    * - Power at the workload, top with its partitions
      - 315.67 mW
      - (to be filled from the release run)
-     - sign-off ``power`` on the top's third repair round (``runs/rru_top_eco3.rst``)
+     - sign-off ``power`` on the top's third repair round of the first pass (``runs/rru_top_eco3.rst``)
    * - Power at the workload, one partition
      - 72.75 mW
      - (to be filled from the release run)
