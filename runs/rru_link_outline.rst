@@ -159,5 +159,15 @@ What stays open
 - The repair stage's retry after DRT-1231 did not converge on the first
   build. It did not run on the second, which needed no cell. The stage now
   fails on any violation that its route leaves (b91c125).
-- The partition's sign-off on the second build is recorded in
-  ``runs/runs.rst``.
+- The partition's sign-off on the second build misses the clock slew
+  limit at 22 clock pins (74.2 ps at TT against 60 ps). They belong to one
+  tag file group, whose leaf buffers the tree left at the group's gate while
+  their flip-flops sit 15 to 30 um away:
+
+  .. code-block:: text
+
+     clknet_4_15__leaf_u_tags.g_group\[2\].group_clk  drv BUFx12 at 78,44  sinks 23  x 93..109 y 60..65
+     clknet_4_13__leaf_u_tags.g_group\[2\].group_clk  drv BUFx12 at 80,61  sinks 16  x 95..107 y 63..65
+
+  Holding the sink clusters to 25 um did not move them. The next build
+  places each leaf buffer at the middle of its sinks after the tree.
