@@ -159,7 +159,12 @@ What stays open
 - The repair stage's retry after DRT-1231 did not converge on the first
   build. It did not run on the second, which needed no cell. The stage now
   fails on any violation that its route leaves (b91c125).
-- The partition's sign-off on the second build misses the clock slew
+- The partition's sign-off on the second build (``signoff run
+  signoff/rru_link.toml -j 6`` with signoff 1.6d, at 78850d0) ended in
+  ``SIGNOFF FAIL rru_link (not signed off): 27 passed; failed: clocks,
+  record``, with setup +12.3 ps and hold +2.05 ps in every mode and corner,
+  and electrical, DRC, LVS, IR (57.3 mW), equiv, rtl, gate-level
+  simulation, bench, coverage, mutants and goals passing. It misses the clock slew
   limit at 22 clock pins (74.2 ps at TT against 60 ps). They belong to one
   tag file group, whose leaf buffers the tree left at the group's gate while
   their flip-flops sit 15 to 30 um away:

@@ -502,3 +502,13 @@ extracted parasitics at 6_final.
      - not routed
      - 822 hold buffers (3.23%), SLVT 7.1%; partition pins at 479 to 484 ps SS, 286 to 306 ps FF; shift simulation after the tree 28 passed
      - ``rru_top_outline.rst``
+   * - ``rru_link``
+     - 78850d0 (sign-off of the second build, ``signoff run signoff/rru_link.toml -j 6``)
+     - sign-off
+     - +12.3 ps (sign-off)
+     - 0
+     - +2.05 ps (sign-off)
+     - 0
+     - 0; sign-off ``drc`` pass
+     - ``SIGNOFF FAIL rru_link (not signed off): 27 passed; failed: clocks, record``; clock slew 74.2 ps at TT at 22 of 6,238 pins; power 57.3 mW
+     - ``rru_link_outline.rst``

@@ -12,7 +12,7 @@ register-file macros, staggered-clock scan, clock gating and memory BIST.
 
 **The block is not signed off.** The design at HEAD (commits after the review of the first full pass)
 has the partition at its die goal, routed and repaired, and the top at its
-die goal through global route. The partition's sign-off at HEAD passes every item but two: the clock slew limit at 22 of its 6,238 clock pins (74.2 ps at TT against 60 ps, on one tag file group's gated tree) and the record of its figures, which waits for a pass. The top has not been routed
+die goal through global route. The partition's sign-off at HEAD (`SIGNOFF FAIL rru_link (not signed off): 27 passed; failed: clocks, record`, both now pending rows) passes every item but two: the clock slew limit at 22 of its 6,238 clock pins (74.2 ps at TT against 60 ps, on one tag file group's gated tree) and the record of its figures, which waits for a pass. The top has not been routed
 in detail at HEAD, so it has no sign-off there. The last signed-off attempt
 of the top is `make signoff` on a clean clone of c78c615, at the first
 pass's outline: `SIGNOFF OPEN rru_top (not signed off): 24 passed; open:
@@ -38,7 +38,7 @@ first pass's outline.
 | Synthesized cells | 50,000 and 32,000 ceilings | 29,372 | 11,975 own (129,463 in all) | flow synthesis at HEAD (`runs/synthesis.rst`) |
 | Die area | 14,150 and 75,900 um2 | 14,102 um2 (167.94 x 83.97 um) | 74,427 um2 (757.296 x 98.28 um) at HEAD; 81,214 um2 at c78c615 | sign-off `goals` (partition, HEAD); floorplan at HEAD (top) |
 | Utilization, aspect | 52% within a point, 2:1 | 51.6%, 2.000 | region 37.8% at placement, under the check's 40% (40.6% on the c78c615 final layout) | `make check-final-floorplan` rule on the partition's final layout, HEAD |
-| Setup, hold (sign-off) | 0 | pass in every mode and corner | +3.3 ps, +1.9 ps at c78c615; at HEAD +2.1 ps, +4.4 ps at global route (flow) | partition sign-off at HEAD; `runs/rru_top_outline.rst` |
+| Setup, hold (sign-off) | 0 | +12.3 ps, +2.05 ps, every mode and corner | +3.3 ps, +1.9 ps at c78c615; at HEAD +2.1 ps, +4.4 ps at global route (flow) | partition sign-off at HEAD; `runs/rru_top_outline.rst` |
 | Clock slew at TT, port skew (sign-off `clocks`) | 60 ps, 45.45 ps | 74.2 ps at 22 of 6,238 pins (pending); port skew passes | 230.2 ps and 48.8 ps at c78c615 (pending); not routed at HEAD | same |
 | Slew, load, fanout (sign-off `electrical`) | Liberty and SDC | pass | pass at c78c615 | same |
 | DRC, LVS (sign-off) | clean | pass, pass | pass at c78c615 | same |
@@ -78,6 +78,9 @@ Open (each row of `signoff/pending` gives its figure):
   scan_in pins (which the new scan order should close), rtl's register item
   (which the Gray counter change should close), and IR on the new lock.
 - Flat timing between the levels (-13.0 ps setup, -4.2 ps hold at c78c615).
+- The top's region reads 37.8% at placement at HEAD, under the floorplan
+  check's 40% bound (40.6% on the c78c615 final layout); the check judges
+  the final layout in `make signoff`.
 - The partition's clock slew at 22 clock pins of one tag file group (74.2 ps at TT against 60 ps), which the next build must fix in its tree, and the record of its figures, which waits for its sign-off to pass.
 - The repair stage's retry after the router's pin access error (DRT-1231)
   did not converge on the first partition build; the stage now fails on
