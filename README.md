@@ -67,7 +67,7 @@ Closed at HEAD:
 - `make handoff` and the integration notes (`doc/integration.rst`), tested
   on the c78c615 layouts.
 - CI trimmed to what the statement of work asks (1 h 53 min at 3 cores
-  beside other runs; CI_STATUS).
+  beside other runs on a clone of 0436851; `.ci/run` passed on a clean clone of 78850d0 with an empty HOME in 1 h 31 min at `CI_JOBS=3 CI_FLOW_CORES=3`, beside the partition's sign-off and the top's flow).
 
 Open (each row of `signoff/pending` gives its figure):
 
