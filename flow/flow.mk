@@ -139,6 +139,12 @@ TOP_CTS_BALANCE = $(call flow_orfs,rru_top) $(TOP_CTS_SETTINGS) RUN_SCRIPT=$(FLO
 TOP_CTS_BALANCE_INPUTS = $(FLOW_ROOT)/flow/clock_balance.tcl $(FLOW_ROOT)/flow/scan/scan_reorder.tcl \
   $(FLOW_ROOT)/flow/north_roots.tcl $(FLOW_ROOT)/flow/north_balance.tcl $(FLOW_ROOT)/flow/tree_session.tcl
 
+# The partition moves each far leaf buffer of its tree to its sinks' centre
+# between the tree and the repair (flow/clock_leaves.tcl).
+LINK_CTS_BALANCE = $(call flow_orfs,rru_link) $(LINK_CTS_SETTINGS) RUN_SCRIPT=$(FLOW_ROOT)/flow/clock_leaves.tcl \
+  RUN_LOG_NAME_STEM=4_1_leaves run &&
+LINK_CTS_BALANCE_INPUTS = $(FLOW_ROOT)/flow/clock_leaves.tcl $(FLOW_ROOT)/flow/tree_session.tcl
+
 $(eval $(call flow_backend_rules,rru_link,link,LINK_CTS_SETTINGS,LINK_ROUTE_SETTINGS,LINK_ROUTE_HOOKS,LINK_CTS_BALANCE))
 $(eval $(call flow_backend_rules,rru_top,top,TOP_CTS_SETTINGS,TOP_ROUTE_SETTINGS,TOP_ROUTE_HOOKS,TOP_CTS_BALANCE))
 

@@ -14,7 +14,9 @@ TOP_HOLD_MARGIN ?= 4
 # The partition's sink clusters are held to 25 um across. At the 52% outline
 # the tree builder hung 23 scattered flip-flops of a tag file group on one
 # buffer 47 um from the furthest, whose clock pins then read 83 ps of slew at
-# TT against the 60 ps limit.
+# TT against the 60 ps limit. The 25 um limit did not move the buffers of
+# that group, so the step after the tree (flow/clock_leaves.tcl) moves each
+# such leaf buffer to the centre of its sinks.
 LINK_CTS_SETTINGS = \
   CTS_DETACH_MACROS=fakeregfile_128x64 \
   CTS_CLUSTER_DIAMETER=25 \
