@@ -55,6 +55,12 @@ if {$rru_mode ne "views"} {
 }
 set_load 6 [all_outputs]
 
+# Slew limit of every pin, the partitions' too. The cells' Liberty gives 320 ps, but the
+# partitions' timing views give their pins no limit, so without this the flow left the top's
+# nets into them unbuffered: the routed top read 481 ps at u_link0/scan_in[2], 430 um from its
+# input buffer, and the view's hold time there grew to 125 ps.
+set_max_transition 320 [current_design]
+
 # Port budgets
 set fabric_inputs [get_ports {fab_req_valid fab_req_data*}]
 set fabric_outputs [get_ports fab_req_ready]

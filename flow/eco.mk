@@ -30,7 +30,7 @@ $(2)-eco: $(2)-final
 	    $$(FLOW_BUILD)/$(1)/reports/5_route_drc.rpt \
 	    $$(FLOW_ROOT)/flow/eco.tcl $$(FLOW_ROOT)/flow/eco_cells.tcl $$(FLOW_ROOT)/flow/eco_unrouted.tcl \
 	    $$(FLOW_ROOT)/flow/eco.mk $$(call flow_constraints_of,$(1)) \
-	    $$(wildcard $$(FLOW_ROOT)/flow/eco/$(1).sdc) \
+	    $$(wildcard $$(FLOW_ROOT)/flow/eco/$(1).sdc) $$(call flow_views_of,$(1)) \
 	  --settings "$$($(3)) $$($(4))" \
 	  --outputs $$(call flow_eco,$(1))/results/6_final.odb $$(call flow_eco,$(1))/results/6_final.gds \
 	    $$(call flow_eco,$(1))/results/6_final.spef \

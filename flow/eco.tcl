@@ -127,6 +127,31 @@ proc eco_worst_slack { inst kind } {
   return $worst
 }
 
+# Whether every load of a cell's outputs stays at or below a slew limit (ps).
+# A slower cell on a long net can take its loads far over the limit, and a
+# partition pin's hold time grows with its slew.
+proc eco_slew_ok { inst limit } {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { ![$iterm isOutputSignal] || $net eq "NULL" } {
+      continue
+    }
+    foreach load [$net getITerms] {
+      if { [$load isOutputSignal] } {
+        continue
+      }
+      set pin [get_pins -quiet "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+      if { [llength $pin] == 1 } {
+        set slew [get_property $pin slew_max]
+        if { $slew ne "" && $slew > $limit } {
+          return 0
+        }
+      }
+    }
+  }
+  return 1
+}
+
 set swaps [dict create setup 0 hold 0 slew 0]
 
 # Repair setup: speed up the cells of each failing path, one a pass
@@ -173,7 +198,8 @@ for { set pass 0 } { $pass < 60 } { incr pass } {
       set original [[$inst getMaster] getName]
       set before [sta::time_sta_ui [sta::worst_slack_cmd max]]
       eco_swap $inst $slower
-      if { [eco_worst_slack $inst max] < $setup_target || [sta::time_sta_ui [sta::worst_slack_cmd max]] < min($before, $setup_target) } {
+      if { [eco_worst_slack $inst max] < $setup_target || [sta::time_sta_ui [sta::worst_slack_cmd max]] < min($before, $setup_target)
+           || ![eco_slew_ok $inst [expr { 320.0 * $slew_fraction }]] } {
         eco_swap $inst $original
         continue
       }

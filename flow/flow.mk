@@ -18,6 +18,10 @@ TOP_SDC ?= $(FLOW_ROOT)/constraints/rru_top.sdc
 # post-route repair), 6_final, 4_cts or 3_place
 LINK_ABSTRACT_SOURCE ?= eco
 LINK_VIEWS = $(FLOW_BUILD)/rru_link/views
+# The partition's views, which the top's stages from its tree on read for the
+# partitions' clock latency and timing
+LINK_VIEW_FILES = $(LINK_VIEWS)/rru_link.lef $(foreach corner,slow fast typical,$(LINK_VIEWS)/rru_link_$(corner).lib)
+flow_views_of = $(if $(filter rru_top,$(1)),$(LINK_VIEW_FILES))
 
 include $(FLOW_ROOT)/flow/route.mk
 include $(FLOW_ROOT)/flow/eco.mk
@@ -60,7 +64,9 @@ FLOW_PLACE_HOOKS = $(FLOW_ROOT)/flow/pins.tcl $(FLOW_ROOT)/flow/global_place.tcl
 
 # Synthesis, floorplan and placement of one level (1: level, 2: target prefix, 3: extra synthesis inputs, 4: floorplan arguments)
 # ORFS copies the SDC into its results, so the flow reads a one-line SDC that
-# sources the project's own, which finds its common file beside itself.
+# sources the project's own, which finds its common file beside itself. That
+# one line is all that the results' SDC holds, so the floorplan and placement
+# stages list the project's constraints as inputs of their own.
 define flow_level_rules
 $(2)-synth: $(if $(3),link-abstract)
 	$$(FLOW_STAGE) --stamp $$(FLOW_BUILD)/$(1)/stamps/synth \
@@ -73,7 +79,7 @@ $(2)-synth: $(if $(3),link-abstract)
 $(2)-floorplan: $(2)-synth
 	$$(FLOW_STAGE) --stamp $$(FLOW_BUILD)/$(1)/stamps/floorplan \
 	  --inputs $$(call flow_results,$(1))/1_2_yosys.v $$(call flow_results,$(1))/1_synth.sdc $$(FLOW_COMMON) \
-	    $$(FLOW_FLOORPLAN_TOOLS) $$(wildcard $$(FLOW_ROOT)/flow/$(1)/*) $(if $(4),$$(FLOW_BUILD)/rru_link/floorplan.json) \
+	    $$(call flow_constraints_of,$(1)) $$(FLOW_FLOORPLAN_TOOLS) $$(wildcard $$(FLOW_ROOT)/flow/$(1)/*) $(if $(4),$$(FLOW_BUILD)/rru_link/floorplan.json) \
 	  --outputs $$(call flow_results,$(1))/2_floorplan.odb \
 	  -- bash -c '$$(FLOW_OPENROAD_PYTHON) $$(FLOW_ROOT)/flow/floorplan.py $(1) \
 	    --synth $$(call flow_results,$(1))/1_synth.odb --out $$(FLOW_BUILD)/$(1) $(4) && \
@@ -82,7 +88,7 @@ $(2)-floorplan: $(2)-synth
 $(2)-place: $(2)-floorplan
 	$$(FLOW_STAGE) --stamp $$(FLOW_BUILD)/$(1)/stamps/place \
 	  --inputs $$(call flow_results,$(1))/2_floorplan.odb $$(call flow_results,$(1))/2_floorplan.sdc \
-	    $$(FLOW_COMMON) $$(FLOW_PLACE_HOOKS) \
+	    $$(FLOW_COMMON) $$(FLOW_PLACE_HOOKS) $$(call flow_constraints_of,$(1)) \
 	  --outputs $$(call flow_results,$(1))/3_place.odb \
 	  -- $$(call flow_orfs,$(1)) do-place
 
@@ -105,7 +111,7 @@ $(2)-cts: $(2)-place
 	$$(FLOW_STAGE) --stamp $$(FLOW_BUILD)/$(1)/stamps/cts \
 	  --inputs $$(call flow_results,$(1))/3_place.odb $$(call flow_results,$(1))/3_place.sdc $$(FLOW_COMMON) \
 	    $$(FLOW_ROOT)/flow/cts.mk $$(FLOW_ROOT)/flow/pre_cts.tcl $$(FLOW_ROOT)/flow/cts_repair.tcl $$($(6)_INPUTS) \
-	    $$(call flow_constraints_of,$(1)) $$(wildcard $$(FLOW_ROOT)/flow/$(1)/*) \
+	    $$(call flow_constraints_of,$(1)) $$(wildcard $$(FLOW_ROOT)/flow/$(1)/*) $$(call flow_views_of,$(1)) \
 	  --settings "$$($(3))" \
 	  --outputs $$(call flow_results,$(1))/4_cts.odb \
 	  -- bash -c '$$(call flow_orfs,$(1)) $$($(3)) do-cts && $$($(6)) \
@@ -117,6 +123,7 @@ $(2)-cts: $(2)-place
 $(2)-route: $(2)-cts
 	$$(FLOW_STAGE) --stamp $$(FLOW_BUILD)/$(1)/stamps/route \
 	  --inputs $$(call flow_results,$(1))/4_cts.odb $$(call flow_results,$(1))/4_cts.sdc $$(FLOW_COMMON) $$($(5)) \
+	    $$(call flow_views_of,$(1)) \
 	  --settings "$$($(4))" \
 	  --outputs $$(call flow_results,$(1))/5_route.odb \
 	  -- $$(call flow_orfs,$(1)) $$($(4)) do-route
@@ -124,6 +131,7 @@ $(2)-route: $(2)-cts
 $(2)-final: $(2)-route
 	$$(FLOW_STAGE) --stamp $$(FLOW_BUILD)/$(1)/stamps/final \
 	  --inputs $$(call flow_results,$(1))/5_route.odb $$(call flow_results,$(1))/5_route.sdc $$(FLOW_COMMON) $$($(5)) \
+	    $$(call flow_views_of,$(1)) \
 	  --settings "$$($(4))" \
 	  --outputs $$(call flow_results,$(1))/6_final.odb $$(call flow_results,$(1))/6_final.gds \
 	  -- bash -c '$$(call flow_orfs,$(1)) $$($(4)) do-finish && \
