@@ -153,6 +153,80 @@ utilization is 51.6% (4,747 um2 of cells). Its register clock arrival reads
 .. image:: rru_link_outline.png
    :alt: rru_link at its die goal, routed and repaired (second build)
 
+Third build
+-----------
+
+The second build's sign-off missed the clock slew limit at the flip-flops of
+tag file group 2 (below). Its cause was the place of three leaf buffers,
+which the tree builder had left beside the group's clock gate. The third
+build (01151bd) moves each leaf buffer whose estimated worst sink slew is
+over 45 ps and which stands over 8 um from the centre of its sinks to that
+centre, between the tree and its repair (``flow/clock_leaves.tcl``). With
+placement parasitics after the tree, the estimate read 73.5 and 56.0 ps on
+the two nets whose routed slew had been 77.4 and 60.1 ps at SS, so it tracks
+the routed figure within about 4 ps. Of the 433 leaf nets, three qualified:
+
+.. code-block:: text
+
+   clock_leaves: moved clkbuf_4_2__f_u_tags.g_group\[2\].group_clk  41.3 um from 75.33 47.79, estimated slew 52.2 ps
+   clock_leaves: moved clkbuf_4_15__f_u_tags.g_group\[2\].group_clk 43.6 um from 77.87 43.74, estimated slew 73.5 ps
+   clock_leaves: moved clkbuf_4_14__f_u_tags.g_group\[2\].group_clk 36.2 um from 78.19 45.09, estimated slew 56.0 ps
+   clock_leaves: clknet_4_2__leaf_u_tags.g_group\[2\].group_clk after the moves: estimated worst load slew 19.0 ps
+   clock_leaves: clknet_4_15__leaf_u_tags.g_group\[2\].group_clk after the moves: estimated worst load slew 27.1 ps
+   clock_leaves: clknet_4_14__leaf_u_tags.g_group\[2\].group_clk after the moves: estimated worst load slew 39.0 ps
+   clock_leaves: clknet_3_7_0_u_tags.g_group\[2\].group_clk after the moves: estimated worst load slew 28.7 ps
+
+The rest of the partition's stages ran again from the tree on the same
+placement (``make link-abstract``, 8 threads):
+
+.. code-block:: text
+
+   rru_link at 4_cts      slow setup wns  52.6 ps  fast hold wns   5.8 ps  1765 hold buffers
+   rru_link at 5_1_grt    slow setup wns  15.8 ps  fast hold wns   5.7 ps  1992 hold buffers
+   [INFO DRT-0199]   Number of violations = 0.   (44 minutes, 13.8 GB)
+   rru_link at 6_final    slow setup wns  30.7 ps  fast hold wns   1.2 ps
+   eco: before repair     worst slack max 30.75  worst slack min 1.19
+   eco: 0 cells swapped faster for setup, 3 slower for hold, 0 faster for slew
+   eco: no cell ECO needed
+   eco: after repair      worst slack max 30.75  worst slack min 2.93
+
+The final layout reads 51.6% (4,745 um2 of cells), with 1,992 hold buffers
+(3.11% of cell area) and SLVT at 4.1% of cells (``scripts/checks/vt_hold.py``
+and the floorplan check with ``--final``). ``make clock-insertion`` reads
+the register clock arrival at 250.2 ps SS and 149.9 ps FF (5% to 95%: 236.9
+to 260.4 ps and 142.3 to 158.1 ps), with extraction. The views written from
+it differ from the second build's in the M6 obstructions along the north
+edge (11 rectangles) and in the clock latency by 0.35 ps at SS.
+
+A first try made the same move in the repair after routing instead, on the
+second build's routed layout: the moved buffers landed on the routes of
+about 40 nets each, the incremental detailed route left 217 metal spacing
+violations on M1 and M2 after two iterations, and then stopped on DRT-1231
+at a flip-flop's SI pin that the move did not touch. That try was dropped
+for the step before routing.
+
+The third build's sign-off (``signoff run signoff/rru_link.toml -j 6
+--record`` with signoff 1.6d, 60 minutes, with the two partition rows of
+``signoff/pending`` taken out) ended in ``SIGNOFF FAIL rru_link (not signed
+off): 27 passed; failed: ir``. ``clocks`` passed all 26 items, clock slew
+included, as did slack (setup +21.1 ps, hold +2.93 ps at sign-off), electrical,
+DRC, LVS, equiv, rtl, gate-level simulation, bench, coverage, mutants and
+goals. The static drop missed by a hair:
+
+.. code-block:: text
+
+   fail drop/VSS: 0.50063 % (at most 0.5), 3.15 mV at macro_clock_buffer_1 (75.762, 53.46)
+   Average IR drop  : 7.47e-05 V     Total power : 5.73e-02 W
+
+The five worst VSS taps all lie in one short row of the pin channel
+between the first macro pair, at y = 53.46 um, around the BUFx12 that
+clocks the macro's two clock pins (25 fF each) and a leaf buffer of the
+tree (2.31 mV); the next worst channel, by the fifth macro's clock buffer,
+reads 2.38 mV. The tree's repair had put each macro's clock buffer at the
+macro's clock pins, in the channel. The fourth build puts it at the pins'
+x just outside the macro's nearer edge, in the full rows above or below the
+macro row (``flow/cts_repair.tcl``), and reruns the partition from the tree.
+
 What stays open
 ---------------
 

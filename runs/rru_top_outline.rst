@@ -134,6 +134,114 @@ partition's final netlist (``make scan-sim-top``): 28 passed, every chain
 through all five levels, 1,768 shift cycles for chains 0 to 13 and 1,764
 for chains 14 and 15, in either tester order.
 
-Not run: the top's detailed route, its repair after routing, flat timing,
-the IR script on the new layouts, and the top's sign-off. The detailed
-route took over two hours on the last top, longer than was left.
+Detailed route and repair (01151bd)
+-----------------------------------
+
+The route stage then ran whole on that tree (``make top-route``, 8 threads),
+beside the partition's third build, so its detailed route read the second
+build's LEF. The stages after it read the third build's views, whose M6
+obstructions along the partition's north edge differ in 11 rectangles.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 8727.   (iteration 0)
+   [INFO DRT-0199]   Number of violations = 2.      (iteration 64: M3 spacing to VSS, net6135 and net6137)
+   Elapsed time: 1:36:04, peak memory 26.9 GB
+   rru_top at 5_1_grt   slow setup wns   2.1 ps  fast hold wns   4.4 ps
+   rru_top at 6_final   slow setup wns -61.2 ps  slow hold wns -135.8 ps  fast hold wns -65.2 ps
+
+Global route had judged the top met, and the extracted layout missed by
+61 ps of setup and 136 ps of hold. The worst hold path, read with
+``report_checks -format full_clock_expanded`` on the final layout at SS:
+
+.. code-block:: text
+
+   1    2.8   20.5    6.0 2006.0 ^ scan_in[2] (in)
+   1    3.2   88.1  102.4 2108.3 ^ hold6395/Y (HB4xp67_ASAP7_75t_R)
+   1   51.4  165.8   73.2 2181.5 ^ input802/Y (BUFx5_ASAP7_75t_R)
+             481.0  143.8 2325.4 ^ u_link0/scan_in[2] (rru_link)
+                    125.2 2461.2   library hold time
+                           -135.8   slack (VIOLATED)
+
+The net from the port's input buffer in the top's region to
+``u_link0/scan_in[2]`` on the partition's west edge runs 430 um (64 um on
+M2, 111 on M4, 172 on M6, 45 on M7) with no repeater, so its pin sees
+481 ps of slew and the partition view's hold time grows to 125 ps. The scan
+order with the top's segments last takes all 16 ``scan_in`` ports to
+``u_link0``, and ``test_mode``, the resets and the ring inputs also run
+from the region to the far partitions. No repair buffered these nets: the
+cells' Liberty gives their pins a 320 ps limit, but the partition's views
+give its pins none, and the top's constraints set no limit of their own.
+The worst setup path likewise runs from ``u_link3/done_slot[5]`` through
+three buffers 290 um into the hazard unit.
+
+The repair after routing (``flow/eco.tcl``) mended setup by flavour swaps
+(97 faster, 36 for slew) and reached setup +2.4 ps, but its 117 slower cells
+for hold took hold to -172.5 ps: the hold swaps checked setup and not slew,
+and with its tightened limit the stage then listed partition pins at up to
+2.46 ns of slew (``u_link0/scan_in[12]``). Its 100-cell ECO (24 hold and 76
+slew buffers) left 989 violations after the first iteration of its route,
+and the stage was stopped there.
+
+Sign-off of the routed top before its repair
+--------------------------------------------
+
+``signoff run signoff/rru_top.toml -j 4 -D layout=build/top-pre/6_final
+--only`` with every logic, layout and timing check but drc, on a copy of
+the route stage's final layout (19 minutes), with the top's constraints
+holding every pin to 320 ps (below): ``SIGNOFF FAIL rru_top (not signed
+off): 12 passed; failed: rtl, crossings, macros, routing, slack,
+electrical; open: ir, clocks, goals``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``equiv``
+     - pass, with the partitions' ``scan_in`` pins wired as in the RTL: the
+       ``tool:`` row for ``equiv:macros`` is gone
+   * - ``rtl``
+     - every item passes, the Gray counter's synchroniser too; it failed
+       only because its pending row stood, which is gone
+   * - ``crossings``
+     - the entry for a ring flip-flop ahead of a lockup latch matched no
+       crossing: with the top's segments last no chain of the top ends on
+       the ring clock, and the entry is gone
+   * - ``macros``
+     - the M6 obstructions differ from the LEF that the layout was routed
+       with (the second build's)
+   * - ``routing``
+     - the router's two M3 spacing violations
+   * - ``electrical``
+     - 136 pins over 320 ps at SS, worst ``u_link0/scan_in[12]`` at 2.53 ns
+   * - ``slack``
+     - setup -1.13 ns (``scan_in[1]`` into ``u_link0``), func hold -12.5 ps
+       at FF in the hazard unit, and shift and capture hold on 527 to 556
+       endpoints (worst -395.2 ps, ``link0_rsp_valid`` into ``u_link0``)
+   * - ``clocks``
+     - clock slew passes at every pin; port skew fails at the 16 scan
+       lockup latches that drive ``scan_out`` (120.8 ps after the mean at SS)
+   * - ``ir``
+     - not judged: the bump file was that of the c78c615 die, with feed
+       points off the new die
+   * - ``goals``
+     - the die area passes (74,427 um2); the bench's figure was not run
+
+Fixes in the next top build
+---------------------------
+
+- The top's constraints hold every pin to 320 ps
+  (``set_max_transition 320 [current_design]``), so that the repairs from
+  placement on buffer the nets into the partitions. Placement's repair then
+  found 59 slew violations and inserted 137 buffers in 59 nets.
+- The floorplan and placement stages list the project's constraints as
+  inputs, since the results' SDC only sources them, and the top's stages
+  from the tree on list the partition's views, which they read for its
+  clock latency.
+- The repair after routing keeps a slower cell for hold only if every
+  load of its outputs stays within 95% of the 320 ps limit.
+- The bump file for sign-off is copied again from the top's grid step.
+
+Not run on these layouts: flat timing, the IR script, the shift
+simulation, and drc.

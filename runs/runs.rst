@@ -512,3 +512,43 @@ extracted parasitics at 6_final.
      - 0; sign-off ``drc`` pass
      - ``SIGNOFF FAIL rru_link (not signed off): 27 passed; failed: clocks, record``; clock slew 74.2 ps at TT at 22 of 6,238 pins; power 57.3 mW
      - ``rru_link_outline.rst``
+   * - ``rru_link``
+     - 01151bd (third build, ``make link-abstract`` from the tree, leaf buffers moved to their sinks)
+     - eco, routed, GDS, views
+     - +30.7 ps (flow's final report)
+     - 0
+     - +2.93 ps after the repair (three flavour swaps, no cell)
+     - 0
+     - 0
+     - 51.6% of the core; 1,992 hold buffers (3.11%), SLVT 4.1%; clock arrival 250.2 ps SS, 149.9 ps FF
+     - ``rru_link_outline.rst``
+   * - ``rru_top``
+     - 01151bd (main build, ``make top-route`` on the tree of 78850d0, then ``make top-eco``)
+     - 6_final, repair stopped in its route
+     - -61.2 ps at 6_final; +2.4 ps after the repair's swaps
+     - -291.8 ps at 6_final
+     - -135.8 ps at SS, -65.2 ps at FF at 6_final; -172.5 ps after the swaps
+     - 0
+     - 2 after 64 iterations (M3 spacing); 989 in the repair's route, stopped
+     - partition pins up to 2.53 ns of slew (unbuffered nets from the region); 1 h 36 min detailed route at 26.9 GB
+     - ``rru_top_outline.rst``
+   * - ``rru_top``
+     - 01151bd (``signoff run`` with ``--only``, every check but drc, bench, coverage, mutants and gatesim, on the route stage's final layout)
+     - sign-off
+     - -1.13 ns (sign-off)
+     - 
+     - -395.2 ps shift and capture, -12.5 ps func at FF (sign-off)
+     - 0
+     - 2 (routing)
+     - ``SIGNOFF FAIL rru_top (not signed off): 12 passed; failed: rtl, crossings, macros, routing, slack, electrical; open: ir, clocks, goals``; equiv passes
+     - ``rru_top_outline.rst``
+   * - ``rru_link``
+     - 01151bd (sign-off of the third build, ``signoff run signoff/rru_link.toml -j 6 --record``)
+     - sign-off
+     - +21.1 ps (sign-off)
+     - 0
+     - +2.93 ps (sign-off)
+     - 0
+     - 0; sign-off ``drc`` pass
+     - ``SIGNOFF FAIL rru_link (not signed off): 27 passed; failed: ir`` (VSS 0.50063% against 0.5%); clocks pass; power 57.3 mW
+     - ``rru_link_outline.rst``

@@ -1,20 +1,24 @@
 name,figure,value
+rru_link,bench_atomic_hold_cycles,10
+rru_link,bench_atomic_rate,0.2909
+rru_link,bench_atomic_read_rate,0.2909
+rru_link,bench_atomic_round_trip_cycles,100.67
 rru_link,bench_link_gbps,140.8
 rru_link,bench_window_end_ns,2437.9
 rru_link,bench_window_start_ns,438.1
-rru_link,cell_area_um2,4754.41
-rru_link,core_area_um2,14743.3
-rru_link,die_area_um2,15305.5
-rru_link,excepted_endpoints,328
+rru_link,cell_area_um2,4676.36
+rru_link,core_area_um2,13562.5
+rru_link,die_area_um2,14101.9
+rru_link,excepted_endpoints,304
 rru_link,exceptions,15
-rru_link,hold_slack_ns,0.00015
+rru_link,hold_slack_ns,0.002934
 rru_link,max_delays_ns,4.909
 rru_link,period_ns,0.909
-rru_link,power_mw,72.7452
-rru_link,setup_slack_ns,0.006494
-rru_link,synth_cells,29669
-rru_link,timed_endpoints,53960
-rru_link,wire_length_um,204693
+rru_link,power_mw,57.2542
+rru_link,setup_slack_ns,0.021089
+rru_link,synth_cells,29364
+rru_link,timed_endpoints,53720
+rru_link,wire_length_um,197931
 rru_top,bench_link_gbps,140.8
 rru_top,bench_window_end_ns,2437.9
 rru_top,bench_window_start_ns,438.1

@@ -86,13 +86,6 @@ modes = ["func", "bist"]
 reason = "scan hops into a partition chain whose first flip-flop is on the ring clock: in func and bist scan_en is low, so that flip-flop takes its functional input and the hop carries no data; the partition's scan simulation checks that each scan_in pin reaches one SI pin and nothing else"
 
 [[crossing]]
-scheme = "other"
-from = ["*"]
-to = ["scan_lockup_*"]
-modes = ["func", "bist"]
-reason = "a top chain that ends on a ring flip-flop feeds its lockup latch, which drives only scan_out; in func and bist scan_out carries no data"
-
-[[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func", "bist"]
