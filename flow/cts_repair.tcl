@@ -55,7 +55,19 @@ foreach inst [$block getInsts] {
     utl::error FLW 931 "cts_repair: no leaf buffer of $root for [$inst getName]"
   }
 
-  # Add the buffer at the pins, for detailed placement to legalize
+  # Add the buffer at the pins' x, just outside the macro's edge nearest them,
+  # for detailed placement to legalize. At the pins themselves it stood in the
+  # short rows of the pin channel between a pair's macros, whose supply rails
+  # are the grid's weakest: on the partition's third build its VSS rail there
+  # read the level's worst static drop, 3.15 mV (0.501% against 0.5%), at
+  # macro_clock_buffer_1.
+  set macro_box [$inst getBBox]
+  set halo [expr { [$inst getHalo] eq "NULL" ? 0 : [[$inst getHalo] yMax] }]
+  if { $pin_y - [$macro_box yMin] > [$macro_box yMax] - $pin_y } {
+    set pin_y [expr { [$macro_box yMax] + $halo }]
+  } else {
+    set pin_y [expr { [$macro_box yMin] - $halo - [$buffer_master getHeight] }]
+  }
   set buffer [odb::dbInst_create $block $buffer_master macro_clock_buffer_$buffers]
   set net [odb::dbNet_create $block macro_clock_$buffers]
   $net setSigType CLOCK
