@@ -147,3 +147,42 @@ on M5 under the M6 keep-out, the partition's own tree from the north-middle
 root, test mode through the top's clock multiplexers, the ring clock
 multiplexer inside the partition, or the partition's port budgets apart from
 the row above.
+
+Found while building the levels at the outline
+----------------------------------------------
+
+These cases were found in the flow's and sign-off's reports of the builds
+recorded in ``runs/rru_link_outline.rst`` and ``runs/rru_top_outline.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 9 28 23
+
+   * - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - The partition's timing views give its pins no slew limit, and the top's constraints set none, so no repair buffered the top's nets into the far partitions: up to 430 um of wire, 2.53 ns of slew at ``u_link0/scan_in[12]``, and a view hold time of 125 ps at 481 ps of slew.
+     - high
+     - The top's constraints hold every pin to 320 ps (c6e407c). The top has not been routed with it.
+     - sign-off ``electrical`` and ``slack`` on the routed top
+   * - The floorplan and placement stages read the constraints through a one-line SDC that only sources them, and did not list them, so a change to the constraints left placement's repair as it was. The top's stages from the tree on read the partition's views without listing them.
+     - medium
+     - Both are listed as inputs (c6e407c).
+     - the stage stamps (``flow/stage.py``)
+   * - The repair after routing slowed cells for hold without looking at slew: on the routed top its 117 swaps took hold from -135.8 to -172.5 ps, since a partition pin's hold time grows with its slew.
+     - medium
+     - A slower cell is kept only if every load of its outputs stays within 95% of 320 ps (c6e407c). On the partition's fourth build the stage kept one such swap.
+     - the repair's log, sign-off ``electrical``
+   * - The tree's repair put each macro's clock buffer at the macro's clock pins, in the short rows of the pin channel, whose supply rails read the partition's worst static drop (VSS 0.50063% against 0.5% on the third build).
+     - low
+     - The buffer stands at the pins' x in the row above or below the macro's halo (``flow/cts_repair.tcl``).
+     - sign-off ``ir``
+   * - The top's 16 scan lockup latches, which drive ``scan_out`` from the north port row, are clocked 120.8 ps after the port registers' mean at SS on the routed top, against 45.45 ps of port skew.
+     - high
+     - Open, not yet diagnosed.
+     - sign-off ``clocks``
+   * - The repair stage's cell ECO on the routed top (100 cells) left 989 router violations after the first iteration of its route.
+     - medium
+     - Open. With the nets into the partitions buffered from placement, the top should need far fewer cells after routing; the stage fails on any violation that its route leaves.
+     - the repair stage's route report

@@ -109,18 +109,18 @@ the partitions, for the buffers at the link and client pins.
    * - Partition outline
      - at most 14,150 um2, 2:1, which is 167.94 um x 83.97 um at 303 rows
      - 174.96 um x 87.48 um (15,305.5 um2)
-     - 167.94 um x 83.97 um (14,101.9 um2), routed and repaired
+     - 167.94 um x 83.97 um (14,101.9 um2), signed off (fourth build, 8197ae3)
    * - Top die
      - at most 75,900 um2
      - 795.744 um x 102.06 um (81,213.6 um2)
-     - 757.296 um x 98.28 um (74,427.1 um2), through global route
+     - 757.296 um x 98.28 um (74,427.1 um2), routed, not repaired
    * - Channels between partitions
      - at most 10 um
      - 8.208 um
      - 8.316 um
 
 The c78c615 figures come from ``runs/rru_top_clean.rst`` and
-``runs/rru_link_clean.rst``, and the areas from ``runs/signoff.csv``. The
+``runs/rru_link_clean.rst``, with the areas of their sign-off runs. The
 HEAD figures come from the main build's runs in ``runs/rru_link_outline.rst``
 and ``runs/rru_top_outline.rst``. The release's figures will replace them.
 

@@ -227,12 +227,74 @@ macro's clock pins, in the channel. The fourth build puts it at the pins'
 x just outside the macro's nearer edge, in the full rows above or below the
 macro row (``flow/cts_repair.tcl``), and reruns the partition from the tree.
 
+Fourth build
+------------
+
+The fourth build (``make link-abstract`` after the change to
+``flow/cts_repair.tcl``) ran again from the floorplan, since the floorplan
+and placement stages now list the constraints as inputs; its placement
+gave the same three leaf buffer moves as the third. The
+macros' clock buffers now stand in the row above each macro's halo, at
+y = 57.24 um:
+
+.. code-block:: text
+
+   rru_link at 4_cts      slow setup wns  52.6 ps  fast hold wns   6.0 ps  1841 hold buffers
+   rru_link at 5_1_grt    slow setup wns  16.1 ps  fast hold wns   6.0 ps  2038 hold buffers
+   [INFO DRT-0199]   Number of violations = 0.
+   rru_link at 6_final    slow setup wns   3.7 ps  fast hold wns   1.3 ps
+   eco: before repair     worst slack max 3.70  worst slack min 1.31
+   eco: 0 cells swapped faster for setup, 1 slower for hold, 0 faster for slew
+   eco: no cell ECO needed
+   eco: after repair      worst slack max 3.70  worst slack min 2.19
+
+Setup came out 27 ps below the third build's. The worst path runs between
+two flip-flops of the release unit, ``u_release.read_address[1]`` to
+``u_release.read_stage_side[7]``, through four placement buffers (one
+BUFx3 takes 194.6 ps) and eight logic cells, with its capture clock 39 ps
+earlier than its launch clock (240.7 against 279.7 ps); it touches no
+macro. Why this build's placement and tree gave that path less slack than
+the third build's was not traced. The final
+layout reads 51.6% (4,749 um2 of cells), 2,038 hold buffers (3.17%), SLVT
+4.1%, and register clock arrival 249.8 ps SS and 149.4 ps FF (``make
+clock-insertion``). The scan shift simulation on its final netlist
+(``make scan-sim-link``) passed all 19 checks, 16 chains of 388 to 389
+flip-flops.
+
+The fourth build's sign-off (``signoff run signoff/rru_link.toml -j 12
+--record`` with signoff 1.6d, 38 minutes, after the first try of it had
+failed only on the stale ``rru_link:ir`` row of ``signoff/pending``):
+
+.. code-block:: text
+
+   SIGNOFF PASS rru_link: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   setup/func/SS   0.003698 ns, u_release.read_address[1]$_SDFFE_PN0P_/QN to u_release.read_stage_side[7]$_SDFF_PN0_/D
+   hold/func/FF    0.002188 ns, u_cli_rsp_port.skid_data[109]$_DFF_P_/QN to u_release.g_buffer[2].stored[126]$_DFF_P_/SI
+   slew/func/TT    35.673 ps (at most 60), 0 of 6238 pins over
+   port_skew/func/SS/clk  0.031282 ns (at most 0.04545), 0 of 577 port registers over
+   drop/VDD        0.28984 % (at most 0.5), 1.83 mV at u_payload.u_pair3_high.u_macro
+   drop/VSS        0.28984 % (at most 0.5), 1.83 mV at u_payload.u_pair3_low.u_macro
+   power 57.26 mW, die 14,101.9 um2, 29,364 synthesized cells
+
+With the macro clock buffers out of the pin channels the worst drop fell
+from 0.50063% to 0.28984% and moved onto the macros themselves. The run's
+figures are in ``runs/signoff.csv``. This is the partition whose views the
+next top build must be closed on.
+
 What stays open
 ---------------
 
 - The repair stage's retry after DRT-1231 did not converge on the first
-  build. It did not run on the second, which needed no cell. The stage now
-  fails on any violation that its route leaves (b91c125).
+  build. It has not run since: the second to fourth builds needed no cell.
+  The stage fails on any violation that its route leaves (b91c125).
+- The fourth build's margins are thin: setup +3.7 ps and hold +2.19 ps at
+  sign-off. Flat timing across the levels has read hold inside a partition
+  4 to 6 ps worse than the partition alone, and it has not been run on this
+  build.
+
+The second build's sign-off
+---------------------------
+
 - The partition's sign-off on the second build (``signoff run
   signoff/rru_link.toml -j 6`` with signoff 1.6d, at 78850d0) ended in
   ``SIGNOFF FAIL rru_link (not signed off): 27 passed; failed: clocks,

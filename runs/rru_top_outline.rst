@@ -183,6 +183,9 @@ and with its tightened limit the stage then listed partition pins at up to
 slew buffers) left 989 violations after the first iteration of its route,
 and the stage was stopped there.
 
+.. image:: rru_top_outline.png
+   :alt: rru_top routed at 01151bd, before its repair, the four partitions as blocks
+
 Sign-off of the routed top before its repair
 --------------------------------------------
 
@@ -234,7 +237,10 @@ Fixes in the next top build
 - The top's constraints hold every pin to 320 ps
   (``set_max_transition 320 [current_design]``), so that the repairs from
   placement on buffer the nets into the partitions. Placement's repair then
-  found 59 slew violations and inserted 137 buffers in 59 nets.
+  found 59 slew violations and inserted 137 buffers in 59 nets, and that
+  build's global route read setup +2.9 ps and hold +2.5 ps at FF with 945
+  hold buffers (3.6% of cell area). It was stopped there, on the third
+  partition build's views, when the partition was built a fourth time.
 - The floorplan and placement stages list the project's constraints as
   inputs, since the results' SDC only sources them, and the top's stages
   from the tree on list the partition's views, which they read for its

@@ -552,3 +552,23 @@ extracted parasitics at 6_final.
      - 0; sign-off ``drc`` pass
      - ``SIGNOFF FAIL rru_link (not signed off): 27 passed; failed: ir`` (VSS 0.50063% against 0.5%); clocks pass; power 57.3 mW
      - ``rru_link_outline.rst``
+   * - ``rru_link``
+     - 8197ae3 (fourth build, ``make link-abstract`` from the floorplan, macro clock buffers outside the pin channels)
+     - eco, routed, GDS, views
+     - +3.7 ps (flow's final report)
+     - 0
+     - +2.19 ps after the repair (one flavour swap, no cell)
+     - 0
+     - 0
+     - 51.6% of the core; 2,038 hold buffers (3.17%), SLVT 4.1%; clock arrival 249.8 ps SS, 149.4 ps FF; scan simulation 19 passed
+     - ``rru_link_outline.rst``
+   * - ``rru_link``
+     - 8197ae3 (sign-off of the fourth build, ``signoff run signoff/rru_link.toml -j 12 --record``)
+     - sign-off
+     - +3.7 ps (sign-off)
+     - 0
+     - +2.19 ps (sign-off)
+     - 0
+     - 0; sign-off ``drc`` pass
+     - ``SIGNOFF PASS rru_link: 28 passed``; clock slew 35.7 ps at TT, port skew 31.3 ps, IR 0.290% on each rail, power 57.3 mW
+     - ``rru_link_outline.rst``

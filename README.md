@@ -8,47 +8,47 @@ slow corner, as four hardened `rru_link` partitions under an `rru_top` that
 holds the request queue, the atomic hazard match and the dispatch, with 34
 register-file macros, staggered-clock scan, clock gating and memory BIST.
 
-![rru_top routed at the first pass's outline (c78c615), the four partitions as blocks](runs/rru_top_final.png)
+![rru_top routed at its die goal (01151bd, before its repair), the four partitions as blocks](runs/rru_top_outline.png)
 
-**The block is not signed off.** The design at HEAD (commits after the review of the first full pass)
-has the partition at its die goal, routed and repaired, and the top at its
-die goal through global route. The partition's sign-off at HEAD (`SIGNOFF FAIL rru_link (not signed off): 27 passed; failed: clocks, record`, both now pending rows) passes every item but two: the clock slew limit at 22 of its 6,238 clock pins (74.2 ps at TT against 60 ps, on one tag file group's gated tree) and the record of its figures, which waits for a pass. The top has not been routed
-in detail at HEAD, so it has no sign-off there. The last signed-off attempt
-of the top is `make signoff` on a clean clone of c78c615, at the first
-pass's outline: `SIGNOFF OPEN rru_top (not signed off): 24 passed; open:
-equiv, rtl, ir, slack, clocks` (`runs/first_pass.rst`). Every open item
-stands in `signoff/pending`.
+**The block is not signed off.** The partition is signed off at its die goal: `signoff run signoff/rru_link.toml` on its fourth build (8197ae3) gave `SIGNOFF PASS rru_link: 28 passed` (`runs/rru_link_outline.rst`). The top is not. At its die goal it was
+routed at 01151bd, its tree balanced on the second partition build's views
+and the stages after routing on the third's, and its
+sign-off with `--only` (every check but drc, bench, coverage, mutants and
+gatesim) on the routed layout before its repair read `SIGNOFF FAIL rru_top
+(not signed off): 12 passed; failed: rtl, crossings, macros, routing,
+slack, electrical; open: ir, clocks, goals` (`runs/rru_top_outline.rst`).
+Its nets into the far partitions were left unbuffered, up to 2.53 ns of
+slew at the partition pins, since the partitions' views give their pins no
+slew limit; the top's constraints now hold every pin to 320 ps (c6e407c),
+and the top must be built again from its placement on the final partition's
+views. Every open item stands in `signoff/pending` or in the list below.
 
 ## Targets and results
 
 Figures from the flow rest on the register file's typical-only view with
-the constraints' 10% derate, so they are estimates. Each row names its run;
-"HEAD" rows come from the main build at the commits named in `runs/runs.rst`
-(the partition's second build at 206bfa7, the top through global route at
-78850d0), and "c78c615" rows from the clean clone's `make signoff` at the
-first pass's outline.
+the constraints' 10% derate, so they are estimates. Each row names its run
+(`runs/runs.rst` lists them with their commits).
 
 | Target | Limit | rru_link | rru_top | Run |
 | --- | --- | --- | --- | --- |
-| Testbench on RTL | 10 runs pass | pass | pass | `signoff run --only lock,design,bench,coverage,mutants` at both levels (78850d0 code), partition sign-off at HEAD |
+| Testbench on RTL | 10 runs pass | pass | pass | partition sign-off (8197ae3); top: `signoff run --only lock,design,bench,coverage,mutants` (78850d0 code, RTL unchanged since) |
 | Link throughput (`link_gbps`) | at least 140.0 | 140.8 | 140.8 | workload run, same |
 | Atomic rate | `ATOMIC_SLOTS` / (10 + R) within 1% | 0.2909 a cycle at R = 100.67 | same | `+test=atomic_rate`, same |
 | Mutants caught (all, control) | 85% and 70% | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | same |
 | Line and branch coverage | 90% | 335/335, 169/169 | 430/430, 222/222 | same |
-| Synthesized cells | 50,000 and 32,000 ceilings | 29,372 | 11,975 own (129,463 in all) | flow synthesis at HEAD (`runs/synthesis.rst`) |
-| Die area | 14,150 and 75,900 um2 | 14,102 um2 (167.94 x 83.97 um) | 74,427 um2 (757.296 x 98.28 um) at HEAD; 81,214 um2 at c78c615 | sign-off `goals` (partition, HEAD); floorplan at HEAD (top) |
-| Utilization, aspect | 52% within a point, 2:1 | 51.6%, 2.000 | region 37.8% at placement, under the check's 40% (40.6% on the c78c615 final layout) | `make check-final-floorplan` rule on the partition's final layout, HEAD |
-| Setup, hold (sign-off) | 0 | +12.3 ps, +2.05 ps, every mode and corner | +3.3 ps, +1.9 ps at c78c615; at HEAD +2.1 ps, +4.4 ps at global route (flow) | partition sign-off at HEAD; `runs/rru_top_outline.rst` |
-| Clock slew at TT, port skew (sign-off `clocks`) | 60 ps, 45.45 ps | 74.2 ps at 22 of 6,238 pins (pending); port skew passes | 230.2 ps and 48.8 ps at c78c615 (pending); not routed at HEAD | same |
-| Slew, load, fanout (sign-off `electrical`) | Liberty and SDC | pass | pass at c78c615 | same |
-| DRC, LVS (sign-off) | clean | pass, pass | pass at c78c615 | same |
-| Static IR (sign-off `ir`) | 0.5% and 1.9% at 1.0 x | pass | not run on the current lock (pending) | same |
+| Synthesized cells | 50,000 and 32,000 ceilings | 29,364 | 11,969 own | sign-off `size` (partition (8197ae3), top 01151bd) |
+| Die area | 14,150 and 75,900 um2 | 14,102 um2 (167.94 x 83.97 um) | 74,427 um2 (757.296 x 98.28 um) | sign-off `goals` |
+| Utilization, aspect | 52% within a point, 2:1 | 51.6%, 2.000 | region not yet judged on a final layout | floorplan check with `--final` on the partition's final layout |
+| Setup, hold (sign-off) | 0 | +3.7 ps, +2.19 ps, every mode and corner | -1.13 ns setup, -395.2 ps shift hold on the routed top before repair (01151bd) | partition sign-off (8197ae3); top `--only` run |
+| Clock slew at TT, port skew (sign-off `clocks`) | 60 ps, 45.45 ps | 35.7 ps worst, 0 of 6,238 pins over; port skew 31.3 ps | clock slew passes; port skew 120.8 ps at SS at the 16 scan lockup latches (pending) | same |
+| Slew, load, fanout (sign-off `electrical`) | Liberty and SDC | pass | 136 pins over 320 ps at SS (up to 2.53 ns at partition pins) | same |
+| DRC, LVS (sign-off) | clean | pass, pass | LVS pass; drc not run; 2 router spacing violations | same |
+| Static IR (sign-off `ir`) | 0.5% and 1.9% at 1.0 x | 0.290% on each rail | not judged (stale bump file then; pending) | same |
 | Static IR at 1.25 x and in shift, summed (own script) | 3% per rail | 2.78% and 1.62% VDD, 2.81% and 1.67% VSS at c78c615 | | `runs/ir_results.rst` |
-| Hold buffers, SLVT | under 8%, at most 25% | 3.13%, 4.1% | 3.23%, 7.1% at global route | `scripts/checks/vt_hold.py` at HEAD |
-| Scan shift, 16 chains | every chain | 16 of 16 on the final netlist (19 checks passed) | 16 of 16 through five levels, 1,768 and 1,764 shift cycles (after the tree) | `make scan-sim-top` at HEAD (`runs/rru_top_outline.rst`) |
-| Flat timing between the levels | 0 | | -13.0 ps setup, -4.2 ps hold at c78c615 (pending); cross-level clock swing down from 87 ps to 7 to 22 ps at HEAD (estimate after the tree) | `runs/rru_top_outline.rst` |
-| Four-state reset simulation | no unknown control output | pass | pass | `make reset-sim` at HEAD (60 passed) |
-
+| Hold buffers, SLVT | under 8%, at most 25% | 3.17%, 4.1% | 3.6% of cell area at global route of the next build | `scripts/checks/vt_hold.py`; flow report |
+| Scan shift, 16 chains | every chain | 16 of 16 on the final netlist (19 checks passed) | 16 of 16 through five levels, 1,768 and 1,764 shift cycles (78850d0, after the tree) | `make scan-sim-link`, `make scan-sim-top` |
+| Flat timing between the levels | 0 | | -13.0 ps setup, -4.2 ps hold at c78c615 (pending); not run on a routed top at HEAD | `runs/rru_top_outline.rst` |
+| Four-state reset simulation | no unknown control output | pass | pass | `make reset-sim` (60 passed) |
 
 ## Status
 
@@ -57,39 +57,48 @@ Closed at HEAD:
 - The last RTL changes (32 atomic slots, the Gray counter), with the
   specification, the reference model, the bench's `atomic_rate` run and the
   two former mutant survivors caught (`doc/verification.rst`).
-- The partition at its die goal, with its clock pin at the middle of its
-  north edge, routed with no violation and repaired by four flavour swaps
-  (`runs/rru_link_outline.rst`). Its sign-off passes all items but `clocks` and `record`; its scan chains shift on the final netlist.
-- The scan order with the top's segments after `u_link3`, its constraints
-  and its shift simulation through all five levels on HEAD's netlists.
+- The partition's clock slew: the step after its tree moves each far leaf
+  buffer to the centre of its sinks (01151bd), and `clocks` passes.
+- The partition at its die goal, signed off: its fourth build (8197ae3)
+  keeps each macro's clock buffer out of the pin channels, whose rails had
+  read 0.50063% of static drop against 0.5% on the third; `SIGNOFF PASS
+  rru_link: 28 passed`, with its figures in `runs/signoff.csv`.
+- The scan order with the top's segments after `u_link3`: on the routed top
+  `equiv` and `rtl` pass with every partition `scan_in` pin wired as in the
+  RTL, so their `tool:` and pending rows are gone.
 - One repair stage after routing for each level (`make link-eco`, `make
-  top-eco`); the repair rounds two to four and the tree probe left the flow.
+  top-eco`).
 - `make handoff` and the integration notes (`doc/integration.rst`), tested
   on the c78c615 layouts.
-- CI trimmed to what the statement of work asks (1 h 53 min at 3 cores
-  beside other runs on a clone of 0436851; `.ci/run` passed on a clean clone of 78850d0 with an empty HOME in 1 h 31 min at `CI_JOBS=3 CI_FLOW_CORES=3`, beside the partition's sign-off and the top's flow).
+- CI: `.ci/run` on a clean checkout with an empty HOME, alone on this
+  machine after the last landing, passed in 53 minutes (3,200 s) at
+  `CI_JOBS=3 CI_FLOW_CORES=3`.
 
 Open (each row of `signoff/pending` gives its figure):
 
-- The top at HEAD has not been routed in detail, repaired or signed off, so
-  the rows from the c78c615 layout stand: clock slew at three port registers
-  (230.2 ps at TT), the die area (81,214 um2 there), the `tool:` rows for
-  shift and capture hold on the 524 partition inputs, equiv and rtl on the
-  scan_in pins (which the new scan order should close), rtl's register item
-  (which the Gray counter change should close), and IR on the new lock.
-- Flat timing between the levels (-13.0 ps setup, -4.2 ps hold at c78c615).
-- The top's region reads 37.8% at placement at HEAD, under the floorplan
-  check's 40% bound (40.6% on the c78c615 final layout); the check judges
-  the final layout in `make signoff`.
-- The partition's clock slew at 22 clock pins of one tag file group (74.2 ps at TT against 60 ps), which the next build must fix in its tree, and the record of its figures, which waits for its sign-off to pass.
-- The repair stage's retry after the router's pin access error (DRT-1231)
-  did not converge on the first partition build; the stage now fails on
-  any violation that its route leaves.
-- CI takes about two hours at 3 cores against the 20 minutes aimed at: the
-  bench's ten runs take about 410 s a level, and stopping the flow at global
-  placement needs its own legality and supply checks.
-- Release 1.0 is not made: it needs one clean `make signoff` with both levels
-  signed off.
+- The partition's margins are thin (setup +3.7 ps, hold +2.19 ps at
+  sign-off), and flat timing has not been run on it.
+- The top at HEAD: built again from its placement with every pin held to
+  320 ps, it reached global route (setup +2.9 ps, hold +2.5 ps, 945 hold
+  buffers) and was stopped for the partition's fourth build; it has no
+  routed layout on the final partition's views. On the routed top of
+  01151bd: port skew at the 16 scan lockup latches (120.8 ps at SS), shift
+  and capture hold on 527 to 556 endpoints (the `tool:` rows), func hold
+  -12.5 ps at FF in the hazard unit, and IR not yet judged on the current
+  lock.
+- Flat timing between the levels (-13.0 ps setup, -4.2 ps hold at c78c615);
+  not run on a routed top at HEAD.
+- The top's region utilization (37.8% at placement at 78850d0, under the
+  floorplan check's 40% bound) is not judged on a final layout.
+- The repair stage's cell ECO on the routed top left 989 router
+  violations after its first iteration; its retry after DRT-1231 did not
+  converge on the first partition build. The stage fails on any violation
+  that its route leaves.
+- CI takes 53 minutes against the 20 aimed at: the bench's ten runs take
+  about 410 s a level, and stopping the flow at global placement needs its
+  own legality and supply checks.
+- Release 1.0 is not made: it needs one clean `make signoff` with both
+  levels signed off.
 
 ## Use
 
