@@ -36,7 +36,7 @@ the constraints' 10% derate, so they are estimates. Each row names its run
 | Atomic rate | `ATOMIC_SLOTS` / (10 + R) within 1% | 0.2909 a cycle at R = 100.67 | same | `+test=atomic_rate`, same |
 | Mutants caught (all, control) | 85% and 70% | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | same |
 | Line and branch coverage | 90% | 335/335, 169/169 | 430/430, 222/222 | same |
-| Synthesized cells | 50,000 and 32,000 ceilings | 29,364 | 11,969 own | sign-off `size` (partition (8197ae3), top 01151bd) |
+| Synthesized cells | 50,000 and 32,000 ceilings | 29,364 | 11,969 own | sign-off `size` (partition at 8197ae3, top at 01151bd) |
 | Die area | 14,150 and 75,900 um2 | 14,102 um2 (167.94 x 83.97 um) | 74,427 um2 (757.296 x 98.28 um) | sign-off `goals` |
 | Utilization, aspect | 52% within a point, 2:1 | 51.6%, 2.000 | region not yet judged on a final layout | floorplan check with `--final` on the partition's final layout |
 | Setup, hold (sign-off) | 0 | +3.7 ps, +2.19 ps, every mode and corner | -1.13 ns setup, -395.2 ps shift hold on the routed top before repair (01151bd) | partition sign-off (8197ae3); top `--only` run |
@@ -71,7 +71,7 @@ Closed at HEAD:
 - `make handoff` and the integration notes (`doc/integration.rst`), tested
   on the c78c615 layouts.
 - CI: `.ci/run` on a clean checkout with an empty HOME, alone on this
-  machine after the last landing, passed in 53 minutes (3,200 s) at
+  machine after the landing of 5d5ff98, passed in 53 minutes (3,200 s) at
   `CI_JOBS=3 CI_FLOW_CORES=3`.
 
 Open (each row of `signoff/pending` gives its figure):
