@@ -56,8 +56,9 @@ parasitics at all three corners. A session of its own then reads the written
 file alone and must reach the same setup and hold slack to 0.1 ps, or the
 target fails. The SDC holds the clocks, the case analysis of ``test_mode``
 and ``scan_en``, the derates, a ``BUFx4_ASAP7_75t_R`` driver on every input,
-6 fF on every output, the exceptions, and every port budget (see `Port
-budgets`_). Every pin and cell that it names is in the delivered netlist. It
+6 fF on every output, the top's 320 ps slew limit on every pin (from
+c6e407c; the partition's views give their own pins none), the exceptions,
+and every port budget (see `Port budgets`_). Every pin and cell that it names is in the delivered netlist. It
 has no comments, so the reason for each exception is in the project's
 constraints (``constraints/``).
 
