@@ -43,7 +43,10 @@ While the logic behind a port is in reset, the port accepts nothing:
 ``fab_req_ready``, ``alloc_ready`` and ``link_rsp_ready`` are low, and
 ``link_req_valid``, ``cli_rsp_valid`` and ``done_valid`` are low. These
 outputs are driven low from the third ``clk`` edge after ``rst_n`` falls
-until the third edge after it rises, and may rise on any later edge.
+until the third edge after it rises. ``fab_req_ready`` may rise on the third
+edge after ``rst_n`` rises. ``alloc_ready`` and ``link_rsp_ready`` rise on the
+fourth unless BIST holds them low. The valid outputs may rise on any later
+edge.
 ``cli_rsp_last`` and ``cli_rsp_info`` are zero from the sixth edge after
 ``rst_n`` falls until the first flit after the reset.
 
@@ -107,19 +110,23 @@ groups of ``flow``, reduced to two bits:
 ``link = f[1:0] ^ f[3:2] ^ f[5:4] ^ ... ^ f[15:14]``.
 
 Ordering at the top. Requests are dispatched to the links in fabric order,
-one per cycle at most, from one queue of 128 entries. The head of the queue
-waits while any of the following holds:
+one per cycle at most, from one queue of 128 entries. Each link request port
+sends its headers in fabric order. Headers of different links are not
+ordered, because a request that waits for its link can be passed by younger
+requests to other links. The head of the queue waits while any of the
+following holds:
 
 - its block equals the block of an atomic in flight;
 - it is an atomic and all ``ATOMIC_SLOTS`` (32) atomic slots are held;
 - its link cannot take a request (no free tag, or the dispatch stage toward it is full).
 
-A waiting head blocks every request behind it. An atomic holds its slot from
-dispatch until its link reports the atomic's whole response on ``done_``. A
-slot freed on ``done_`` in cycle N can be taken, and no longer blocks a
-matching request, from cycle N+1. Dispatch of an atomic in cycle N blocks a
-matching head from cycle N+1, so two requests to one block never pass each
-other when the younger is an atomic or the older is an atomic.
+A waiting head blocks every request behind it. The top holds up to 136
+requests, the head included, before ``fab_req_ready`` falls. An atomic holds
+its slot from dispatch until its link reports the atomic's whole response on
+``done_``. A slot freed on ``done_`` in cycle N can be taken, and no longer
+blocks a matching request, from cycle N+1. Dispatch of an atomic in cycle N
+blocks a matching head from cycle N+1, so no request passes an older atomic
+to the same block.
 
 Atomic rate. Let R be the link round trip of an atomic, from the edge that
 takes its header on ``link<i>_req`` to the edge that takes the last flit of its
@@ -169,13 +176,18 @@ responses follow each other without interleaving.
    * - 11:10
      - ``status``
      - 0 good, 1 to 3 an error code of the cube, passed to the client
-   * - 127:12
+   * - 7, 127:12
      - reserved
      - Ignored
 
 A read of N flits is answered with N payload flits, flit 0 holding bytes 0
 to 15 of the request's address. An atomic is answered with as many payload
 flits as it requested; flit 0 bits 63:0 hold the old value of the word.
+
+A link layer sends exactly one response for each header that it takes. Any
+other response is an error. It is dropped and counted as stale if its tag is
+free or complete when its header is taken, and otherwise it is taken as the
+response of the request that holds the tag.
 
 Response checks, in order:
 
@@ -254,10 +266,10 @@ Partition ports toward the top
 taken reach 128. A tag counts from its ``alloc_`` transfer until the cycle
 after the last flit of its response leaves the client port. The ready is
 registered, so it can fall up to two cycles before the last tag is taken. It
-is also low while the link request port is stalled. Tags are allocated in
-rising order, wrapping from 127 to 0, and are freed in the same order as
-their responses are released, so the tag of a request is its dispatch number
-on that link modulo 128. A freed tag is allocated again no earlier than the
+also falls while the link request port is stalled, once six requests wait in
+the partition. Tags are allocated in rising order, wrapping from 127 to 0,
+and are freed in the same order as their responses are released, so the tag
+of a request is its dispatch number on that link modulo 128. A freed tag is allocated again no earlier than the
 cycle after the last flit of its response leaves the client port. A response
 to the freed tag that arrives later is stale unless the tag has been
 allocated again. A header taken on or after the edge of the ``alloc_``
@@ -324,7 +336,7 @@ and writes to them or to read-only registers are ignored.
    * - 0x01
      - ``CONTROL``
      - read, write
-     - Bit 0 ``bist_enable``. Reset 0.
+     - Bit 0 ``bist_enable``. Bits 15:1 read 0. Reset 0.
    * - 0x02
      - ``STATUS``
      - read
@@ -344,7 +356,8 @@ and writes to them or to read-only registers are ignored.
 
 Status values are carried from the core clock to the ring clock by
 synchronizers and can lag the core by up to four ``ring_clk`` cycles. Counts
-cross in Gray code, so a read gives either the old or the new value.
+cross in Gray code, so a read gives either the old or the new value. A count
+read while a core reset takes effect is undefined.
 
 Scan shift
 ----------
@@ -410,21 +423,28 @@ The final layout's figures are those that ``make scan-sim-top`` prints.
 Memory BIST
 -----------
 
-Each level has one BIST engine for its own macros (eight in a partition,
-two at the top). Setting ``bist_enable`` asks for a run. The level first
-closes its ports (``fab_req_ready`` at the top, ``alloc_ready`` and
-``link_rsp_ready`` in a partition) and waits eight ``clk`` cycles. If the
-level is then idle (top: request queue and dispatch stages empty and no atomic slot held; partition:
-no tag allocated and no flit in its pipelines), the engine runs March C-
-on every macro in parallel (10 operations per word, about 1,300 ``clk``
-cycles), and sets ``bist_done`` with ``bist_fail`` and the fail map. If it is not
-idle, ``bist_refused`` is set, nothing is written, and the ports open again at
-once. While ``bist_busy`` or ``bist_done`` is set the ports stay closed.
-Clearing ``bist_enable`` clears ``bist_done``, ``bist_fail``, ``bist_refused`` and
-the fail map and reopens the ports. A run leaves the macros holding March
-data, which is harmless because the level held no live data.
+Each level has one BIST engine for its own macros (eight in a partition, two
+at the top). A run starts while ``bist_enable`` is 1 and the level holds no
+result (``bist_done`` or ``bist_refused``). A refused level therefore starts
+no run until ``bist_enable`` is cleared and set again, and a core reset with
+``bist_enable`` at 1 starts a new run when the core leaves reset, as if
+``bist_enable`` had just been set. The level first closes its ports
+(``fab_req_ready`` at the top, ``alloc_ready`` and ``link_rsp_ready`` in a
+partition) and waits eight ``clk`` cycles. If the level is then idle (top:
+request queue and dispatch stages empty and no atomic slot held; partition:
+no tag allocated and no flit in its pipelines), the engine runs March C- on
+every macro in parallel (10 operations per word, about 1,300 ``clk``
+cycles), and sets ``bist_done`` with ``bist_fail`` and the fail map. If it
+is not idle, ``bist_refused`` is set, nothing is written, and the ports open
+again at once. While ``bist_busy`` or ``bist_done`` is set the ports stay
+closed. Clearing ``bist_enable`` clears ``bist_done``, ``bist_fail``,
+``bist_refused`` and the fail map and reopens the ports. A level acts on a
+write of ``bist_enable`` within two ``ring_clk`` cycles after its node sends
+the frame's last byte on. A run leaves the macros holding March data, which
+is harmless because the level held no live data.
 
-``idle`` in ``STATUS`` is 1 when the level holds no request, tag or response.
+``idle`` in ``STATUS`` is 1 when the level is idle as a BIST start requires, so
+at the top a held atomic slot also clears it.
 
 Simultaneous events
 -------------------

@@ -112,8 +112,9 @@ after the pin falls up to the third edge after it rises, because a value
 driven on the third edge after the fall is first sampled on the fourth.
 Transfers on the first three edges belong to the traffic before the reset.
 
-``link<i>_rsp_ready`` must be high from the ninth edge after ``rst_n`` rises,
-since the specification lets it rise on any edge after the third.
+``link<i>_rsp_ready`` must be high from the ninth edge after ``rst_n`` rises.
+The interface has it rise on the fourth, so the edges in between are not
+checked (see Known weaknesses).
 
 A ring frame may be sent so that its first byte is sampled on the third
 ``ring_clk`` edge after ``ring_rst_n`` rises, the first edge at which the
@@ -466,6 +467,13 @@ the binary form of the synchronised Gray count, XOR chains of up to 16 bits
 runs ABC's ``&fraig`` and ``&sat`` with a conflict limit of 100
 (``rtl/abc.log.cmd`` of the run), which such chains can exceed; that this is
 why they stay undecided has not been shown.
+
+After a core reset the bench checks ``link<i>_rsp_ready`` high only from
+the ninth edge after ``rst_n`` rises, and it does not check on which edge
+``fab_req_ready`` rises. The interface has ``link_rsp_ready`` rise on the
+fourth edge and lets ``fab_req_ready`` rise on the third, so a level that
+opened its ports up to four edges late would pass. This was found by reading
+the bench's reset rules against the interface; no mutant was run for it.
 
 The post-route repair's retry after a pin without access point (DRT-1231,
 ``flow/eco_cells.tcl``) was written after the top's repair stopped on one and

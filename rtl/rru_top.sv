@@ -385,7 +385,7 @@ module rru_top (
   assign ring_out_valid = ring_valid[4];
   assign ring_out_data = ring_data[4];
 
-  // Chain the partitions' scan ports. The top's own chains go in front of u_link0 when the scan
+  // Chain the partitions' scan ports. The top's own chains follow u_link3 when the scan
   // flip-flops are stitched in the layout.
   assign scan_chain[0] = scan_in;
   assign scan_out = scan_chain[4];

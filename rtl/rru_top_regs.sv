@@ -35,7 +35,7 @@ module rru_top_regs (
   end
 
   // Bring the core status into the ring domain bit by bit. The count is Gray coded, so a read
-  // during a change gives either the old or the new value.
+  // while it counts gives the old or the new value; a read while a core reset clears it is undefined.
   assign core_values = {misaligned_gray, bist_fail_map, idle, bist_refused, bist_fail, bist_done, bist_busy};
 
   for (genvar b = 0; b < 23; b++) begin : g_sync
